@@ -7,7 +7,9 @@ errors and mode changes; budgets. Each finding below gives the failing case
 that the review worked through, its severity, the fix that the specification
 now carries, and the test or run that covers it. Testbench runs are named by
 their plusargs (``test=workload`` and so on). Where the covering run needs
-the routed chip, the entry says that it has not run yet.
+the routed chip, the entry says that it has not run yet. A second review of
+the plan added items R10 to R12, and their testbench runs have not yet run
+in sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +123,41 @@ the routed chip, the entry says that it has not run yet.
        pass RST_N through and ``core_reset`` is ignored in test mode. The
        scan shift simulation of both chains with alternating patterns on
        the final netlist has not run yet.
+   * - R10
+     - A reset cannot clear the history SRAMs. After a core reset with
+       channel 0 closing stage-1 bins of 20 counts, lag 4 reads a word from
+       before the reset and adds 400 to its sum in every fine bin, where the
+       empty history gives 0. Stage 7 lag 11 reads old words for 1,536 fine
+       bins, and after power-up the words are random.
+     - serious
+     - Each stage counts its closes since the reset, with a flag at the
+       twelfth, and the history operand of lag k is zero until the stage has
+       closed k + 1 times. No word from before the reset reaches a product.
+     - Model tests of the 20-count example and of every stage and lag over
+       random and pre-reset history words. ``test=history_reset`` has not
+       yet run in sign-off.
+   * - R11
+     - Taking the GATE sample of a boundary for the issue bin that it begins
+       makes the bin before GATE the first data bin. With GATE seen high from
+       the boundary that starts bin 10 to the one that starts bin 20, bins 9
+       to 18 or 9 to 19 are used instead of 10 to 19, and a one-bin GATE
+       correlates only the bin before it.
+     - serious
+     - A bin is a data bin when GATE was seen high at the boundary that began
+       it, so issue starts and stops one boundary after the sample. The
+       example gives data bins 10 to 19 and start bin 10.
+     - Model tests of the example, a one-bin GATE and a held-off start.
+       ``test=gate_bins`` has not yet run in sign-off.
+   * - R12
+     - A snapshot read in an integration's first issue bin can return the
+       previous integration's sum before its clearing write (top byte 200,
+       then 0), and the host counts a false carry, 2^32 too high.
+     - serious
+     - Snapshots start at slot 0 of the second issue bin, after the last
+       write of the first. A snapshot running at the end of an integration
+       completes before the frame, and the next integration waits until the
+       frame has left.
+     - Readout assertions that no snapshot read issues in a first issue bin
+       and that an integration starts with no record in progress. Model test
+       of the snapshot and frame timing. ``test=snapshot_clear`` has not yet
+       run in sign-off.

@@ -115,9 +115,10 @@ Pulse and GATE inputs
 Each pulse input passes a two-flop synchronizer and a rising-edge detector,
 so a pulse that meets the widths in the port table counts exactly once, up to
 the saturation of the bin counter. GATE passes its own two-flop synchronizer
-and counts only at bin boundaries, through the one sample that decides each
-boundary. A GATE pulse that rises and falls between two such samples is never
-seen.
+and counts only at bin boundaries, through one sample at each boundary. The
+sample decides whether the bin that the boundary begins is a data bin, and
+the boundary after it issues that bin (specification, section Integration).
+A GATE pulse that rises and falls between two such samples is never seen.
 
 Configuration ring
 ------------------
@@ -322,10 +323,14 @@ Requests that meet
        during the first issue bin changes nothing, since the first snapshot
        starts with the second issue bin.
    * - A GATE edge at any slot
-     - Only the sample that decides a boundary counts, so an integration
-       always covers whole bins, and a rise while ``frame_busy`` is set is
-       held off (specification, sections Integration and Latencies at the
-       pins). The frame header gives each integration's start bin.
+     - Only the sample taken at a boundary counts, so an integration always
+       covers whole bins, and a rise while ``frame_busy`` is set is held off
+       (specification, sections Integration and Latencies at the pins). The
+       frame header gives each integration's start bin.
+   * - A snapshot read and the first issue bin of an integration
+     - Never meet. The first snapshot read comes after the last write of
+       the first issue bin, and no record spans the start of an integration
+       (specification, section Readout).
    * - RST_N, mid-traffic
      - Every domain is reset at once, as the specification lists under
        Resets, and a record in progress is cut off. Each domain leaves reset
@@ -359,7 +364,8 @@ Requests that meet
        ends also counts as one rise in bin 0, because the edge detector
        starts from low.
    * - GATE high in the first ``clk`` cycle after a reset ends
-     - An integration starts at the end of bin 0, with bin 0 as its start
+     - GATE is first seen high at the boundary that ends bin 0, so bin 1 is
+       the start bin and bin 2 the first issue bin. Bin 0 is never a data
        bin.
    * - A ring load while the previous update is not acknowledged
      - Refused. The shifted word is replaced by the status word and must be

@@ -96,7 +96,8 @@ becomes ``now(c, s)``, it is written to the history, and the open bin restarts
 at zero. A stage-s count is at most 15 x 2^s, so no count saturates and the
 largest coarse product is 1,920^2, below 2^22. ``hist(c, s, k)`` is the
 closed bin of stage s that lies k closes before ``now``. Until a stage has
-closed k + 1 times since the core reset, ``hist(c, s, k)`` reads as zero. A
+closed k + 1 times since the last reset of the datapath (RST_N or the
+``core_reset`` command), ``hist(c, s, k)`` reads as zero. A
 stage-s lag is updated in every fine bin, so over one coarse bin it receives
 2^s times the usual multi-tau product, and the host divides by 2^s. The
 delays of every stage are listed under Lag times.
@@ -223,6 +224,13 @@ reset (n counted from 1), w(s) = n mod 16, and that close writes position
 w(s). ``hist(c, s, k)`` is read from position (w(s) - k) mod 16. A write
 never meets a read of the same position, because reads use k = 4 to 11.
 
+Neither reset clears or sweeps the history SRAMs. The zero rule under
+Correlation arithmetic is applied to the read operand instead, and it is
+decided from w(s) together with a flag that is set at the twelfth close,
+because w(s) wraps at 16. Every word that a product uses has therefore been
+written since the last reset. Words written before RST_N or a ``core_reset``
+command, and the content of the SRAMs at power-up, never reach a product.
+
 In each coarse slot, one read of H0 and one of H1 serve all eight lanes: in
 phase A, H0 group 0 and H1 group 0; in phase B, H0 group 1 and H1 group 1.
 That is 112 reads a bin on each SRAM. The new ``now`` words of the stages that
@@ -278,20 +286,32 @@ Integration
 -----------
 
 GATE is synchronized and sampled at bin boundaries only, so an integration is
-a whole number of bins. Issue bin m processes the fine bin m-1 that closed at
-its start.
+a whole number of bins. A fine bin is a data bin when GATE was seen high at
+the boundary that began it, unless the start of the integration is held off
+(item 4 below). Issue bin m processes the fine bin m-1 that closed at its
+start, so issue follows the GATE samples one boundary late.
 
-#. At a boundary where GATE is seen high, no integration runs and no full
-   frame is waiting or being sent (status bit ``frame_busy``, Interface
-   document, section Configuration ring), an integration starts. The closed
-   fine bin is its first data bin, and its number is the frame's start bin.
-   The first issue bin writes the product alone, which clears every sum.
-#. Each following boundary with GATE high gives one more issue bin.
-#. At the first boundary with GATE low, no update issues. The pipeline drains
-   and the readout is then asked for the full frame.
+#. An integration starts at a boundary when the boundary before it saw GATE
+   high, no integration runs, and no full frame is waiting or being sent
+   (status bit ``frame_busy``, Interface document, section Configuration
+   ring). The bin that has just closed is its first data bin, and its number
+   is the frame's start bin. The first issue bin writes the product alone,
+   which clears every sum.
+#. Each following boundary whose previous boundary saw GATE high gives one
+   more issue bin.
+#. At the first boundary whose previous boundary saw GATE low, no update
+   issues. The pipeline drains and the readout is then asked for the full
+   frame.
 #. A GATE rise while ``frame_busy`` is set is held off. The next integration
-   starts at the first boundary with GATE high after the frame's last byte has
-   left the pins.
+   starts at the first boundary with ``frame_busy`` clear whose previous
+   boundary saw GATE high, and its first data bin is the bin that has just
+   closed.
+
+For example, GATE seen high at the boundary that starts bin 10 and low at the
+one that starts bin 20 makes bins 10 to 19 the data bins and bins 11 to 20
+the issue bins. The frame's start bin is 10, and the full frame is asked for
+in slot 6 of bin 21. GATE seen high only at the boundary that starts bin 10
+gives exactly one data bin, bin 10.
 
 Readout
 -------
@@ -306,6 +326,18 @@ Snapshots run back to back from slot 0 of an integration's second issue bin
 until the integration ends, while ``snap_en`` is set. Each snapshot starts one
 core cycle after the previous one issued its last bank read. An integration of
 one issue bin sends no snapshot.
+
+No snapshot read is issued in an integration's first issue bin, because that
+bin writes every sum without reading it and clears the words of the previous
+integration. Its last port-B write is sampled five edges after its last
+update slot, which at 8 cross lags is the edge that begins slot 4 of the
+second issue bin. A snapshot reads only in idle slots, so its first read uses
+slot 10 of that bin at the earliest, and the banks sample the address at the
+edge that begins slot 12. A snapshot that is still running when its
+integration ends is completed before the full frame, and the next integration
+cannot start until the frame has left the pins, so no record spans the start
+of an integration. Every word that the readout sends has therefore been
+written in the integration that the record belongs to.
 
 Configuration ring
 ------------------
@@ -339,15 +371,15 @@ through.
      - Keeps
    * - RST_N
      - every register in every domain
-     - the words in the SRAMs, which are not used until an integration's
-       first bin has overwritten the sums and the history has refilled
+     - the words in the SRAMs. No product uses a history word from before
+       the reset (History SRAMs), and no record reads a sum before the next
+       integration's first issue bin has overwritten it (Readout)
    * - ``core_reset`` command
      - counters, taps, coarse state, issue and pipeline state, readout,
        snapshot sequence, bin number; the command holds the reset for 16
        core cycles and the reset synchronizer releases it two cycles later
-     - configuration, shadow registers, the crossing toggles, the ring; the
-       sums in the banks keep their words but are cleared by the next
-       integration's first bin
+     - configuration, shadow registers, the crossing toggles, the ring, and
+       the words in the SRAMs as for RST_N
 
 The command is ignored in test mode. While the core datapath is in reset, its
 ports accept nothing: the ring refuses loads and the readout sends no byte.
@@ -380,14 +412,20 @@ in the bin that begins at edge B and counts boundaries from there.
    * - a GATE change arrives in slot t of bin n
      - sampled at the boundary that ends bin n for t = 0 to 269, at the
        boundary that ends bin n+1 for t = 270 or 271
+   * - the boundary that ends bin n sees GATE high
+     - bin n+1 is a data bin and is issued in bin n+2, unless a full frame
+       holds off the start
    * - the boundary that ends bin m sees GATE low during an integration
-     - the readout is asked for the full frame in slot 6 of bin m+1
+     - bin m is the last data bin, and the readout is asked for the full
+       frame in slot 6 of bin m+2
 
 Both inputs pass a two-flop synchronizer. A pulse is counted by an edge
 detector behind it, so the count includes it three edges after it arrives, and
 the boundary edge hands the count to tap 0. The boundary that ends bin n is
 edge B + 272(n+1). When it starts an integration, bin n is the first data bin
-and the frame's start bin, and bin n+1 is the first issue bin.
+and the frame's start bin, and bin n+1 is the first issue bin. No boundary
+begins bin 0, so bin 0 is never a data bin, and GATE held high through a
+reset gives bin 1 as the first data bin.
 
 Modes
 -----

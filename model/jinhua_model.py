@@ -21,9 +21,12 @@ BIN_CYCLES = 272
 IDLE_PERIOD = 11
 IDLE_SLOTS = 24
 HISTORY_READ_LEAD = 2
+WRITE_EDGE = 5
 DRAIN_CYCLES = 6
 
 CYCLES_PER_BYTE = 2
+SNAPSHOT_READ_DELAY = 2
+BANK_READ_LEAD = 2
 SNAPSHOT_MARK = 0x5A
 FRAME_MARK = 0xA5
 SNAPSHOT_HEADER_BYTES = 4
@@ -90,6 +93,8 @@ class Schedule:
         self.updates = self.phase_base + 2 * COARSE_STEPS
         self.slot_address = [self.address(slot) for slot in range(BIN_CYCLES)]
         self.address_slot = {u: t for t, u in enumerate(self.slot_address) if u is not None}
+        self.idle_slots = [t for t, u in enumerate(self.slot_address) if u is None]
+        self.last_update_slot = max(self.address_slot.values())
         self.read_plan = []
         for phase in (0, 1):
             for step in range(COARSE_STEPS):
@@ -172,6 +177,9 @@ class Frame:
     data: bytes
     start_cycle: int
     end_cycle: int
+    issue_cycle: int
+    clear_end_edge: int
+    first_snapshot_edge: int | None
 
 
 @dataclass
@@ -206,10 +214,14 @@ class Correlator:
         self.open_bins = np.zeros((CHANNELS, STAGES + 1), dtype=np.int64)
         self.now = np.zeros((CHANNELS, STAGES + 1), dtype=np.int64)
         self.closes = [0] * (STAGES + 1)
+        self.gate_seen = False
         self.integrating = False
         self.start_bin = 0
+        self.issue_cycle = 0
+        self.clear_end_edge = 0
         self.issue_bins = 0
         self.snapshot_start = None
+        self.first_snapshot_edge = None
         self.snapshot_sequence = 0
         self.frame_end = 0
         self.snapshots = []
@@ -250,7 +262,11 @@ class Correlator:
         return cycle < self.frame_end
 
     def close_bin(self, pulses, gate, frame_busy=None):
-        """One bin boundary: close fine bin bin_number, then run the issue bin that follows."""
+        """One bin boundary: close fine bin bin_number, then run the issue bin that follows.
+
+        gate is the level sampled at this boundary. It decides whether the bin that the boundary begins
+        is a data bin, so the issue decision here uses the sample of the boundary before.
+        """
         counts = fine_counts(pulses, self.channel_enable)
         cycle = self.boundary_cycle()
 
@@ -277,21 +293,27 @@ class Correlator:
         # integration control
         if frame_busy is None:
             frame_busy = self.frame_pending(cycle)
+        data_bin = self.gate_seen
+        self.gate_seen = bool(gate)
         issue = False
         clear = False
         if self.integrating:
-            if gate:
+            if data_bin:
                 issue = True
                 self.issue_bins += 1
                 if self.issue_bins == 2 and self.snapshot_enable:
                     self.snapshot_start = cycle
+                    self.first_snapshot_edge = self._first_read_edge(cycle)
             else:
                 self._end_integration(cycle)
-        elif gate and not frame_busy:
+        elif data_bin and not frame_busy:
             self.integrating = True
             self.start_bin = self.bin_number
+            self.issue_cycle = cycle
+            self.clear_end_edge = cycle + self.schedule.last_update_slot + WRITE_EDGE
             self.issue_bins = 1
             self.snapshot_start = None
+            self.first_snapshot_edge = None
             issue = True
             clear = True
 
@@ -299,6 +321,12 @@ class Correlator:
             self._issue(clear)
         self.bin_number += 1
         return issue
+
+    def _first_read_edge(self, start):
+        # a snapshot reads in idle slots only, so its first bank read is the first idle slot that the
+        # sequencer can use after its start
+        slot = min(t for t in self.schedule.idle_slots if t >= SNAPSHOT_READ_DELAY)
+        return start + slot + BANK_READ_LEAD
 
     def _write_history(self, access):
         group = access.address >> 7
@@ -342,7 +370,8 @@ class Correlator:
         self.frame_end = frame_start + CYCLES_PER_BYTE * self.frame_record_bytes
         data = frame_bytes(self.schedule.cross_lags, self.start_bin, self.issue_bins, self.sums)
         self.frames.append(Frame(self.start_bin, self.issue_bins, self.sums.copy(), data,
-                                 frame_start, self.frame_end))
+                                 frame_start, self.frame_end, self.issue_cycle, self.clear_end_edge,
+                                 self.first_snapshot_edge))
 
     def run(self, pulses, gates):
         for bin_pulses, gate in zip(pulses, gates):

@@ -48,7 +48,8 @@ def pulse_counts(rng):
 
 
 def gate_levels():
-    return [1 if START_BIN <= n < START_BIN + ISSUE_BINS else 0 for n in range(BINS)]
+    # the level sampled at the boundary that ends bin n decides whether bin n + 1 is a data bin
+    return [1 if START_BIN <= n + 1 < START_BIN + ISSUE_BINS else 0 for n in range(BINS)]
 
 
 def simulate(pulses, gates):

@@ -19,6 +19,7 @@ module bin_timer (
   localparam int DRAIN_CYCLES = 6;
 
   logic [8:0] slot;
+  logic       gate_seen;
   logic       begin_integration;
   logic       drained;
   logic       draining;
@@ -39,18 +40,22 @@ module bin_timer (
   end
 
   // integration, decided at the boundary
-  assign begin_integration = gate_level && !integrating && !frame_busy;
+  // a bin is a data bin when GATE was seen high at the boundary that began it, so
+  // issue follows the sampled level one boundary late
+  assign begin_integration = gate_seen && !integrating && !frame_busy;
   assign drained = slot == 9'(DRAIN_CYCLES - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      gate_seen <= 1'b0;
       integrating <= 1'b0;
       first_bin <= 1'b0;
       draining <= 1'b0;
     end else if (bin_last) begin
-      integrating <= begin_integration || (integrating && gate_level);
+      gate_seen <= gate_level;
+      integrating <= begin_integration || (integrating && gate_seen);
       first_bin <= begin_integration;
-      draining <= integrating && !gate_level;
+      draining <= integrating && !gate_seen;
     end else if (drained) begin
       draining <= 1'b0;
     end
@@ -62,7 +67,7 @@ module bin_timer (
       frame_start <= 1'b0;
       frame_start_bin <= '0;
     end else begin
-      snap_start <= bin_last && first_bin && gate_level;
+      snap_start <= bin_last && first_bin && gate_seen;
       frame_start <= draining && drained;
       if (bin_last && begin_integration) begin
         frame_start_bin <= bin_number;

@@ -291,8 +291,8 @@ module readout #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIFO_BYTES; i++) begin
-      if (4'(i - int'(write_pointer)) < write_count) begin
-        fifo_data[i] <= write_data[3'(i - int'(write_pointer))];
+      if (4'(unsigned'(i - int'(write_pointer))) < write_count) begin
+        fifo_data[i] <= write_data[3'(unsigned'(i - int'(write_pointer)))];
         fifo_frame[i] <= write_frame;
       end
     end
@@ -370,5 +370,12 @@ module readout #(
       assert (!(frame_start && frame_busy));
     end
   end
+
+  // no snapshot read in the first issue bin, whose writes clear the sums
+  // 272 cycles back is the same slot of the bin before, where integrating was still low
+  assert property (@(posedge clk) disable iff (!rst_n) snap_issue && integrating |-> $past(integrating, 272));
+
+  // an integration starts with no record in progress
+  assert property (@(posedge clk) disable iff (!rst_n) $rose(integrating) |-> state == IDLE && !in_flight && fifo_count == 5'd0);
 
 endmodule

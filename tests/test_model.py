@@ -26,7 +26,8 @@ def pulse_sequence(bins, seed):
 
 
 def gate_window(bins, start, issue_bins):
-    return [start <= n < start + issue_bins for n in range(bins)]
+    # entry n is GATE as seen at the boundary that ends bin n, and so decides bin n + 1
+    return [start <= n + 1 < start + issue_bins for n in range(bins)]
 
 
 def direct_sums(pulses, start, issue_bins, cross_lags, channel_enable=0xFFFF):
@@ -52,6 +53,7 @@ def direct_sums(pulses, start, issue_bins, cross_lags, channel_enable=0xFFFF):
         width = 1 << stage
         closed = bins // width
         coarse = np.minimum(x[:closed * width].reshape(closed, width, CHANNELS).sum(axis=1), 4095)
+        coarse = np.vstack([coarse, np.zeros((1, CHANNELS), dtype=np.int64)])
         latest = (data + 1) // width - 1
         now = coarse[np.maximum(latest, 0)] * (latest >= 0)[:, None]
         for lag in range(4, 12):
@@ -229,7 +231,7 @@ def test_product_bound():
 
     bins = 700
     correlator = Correlator()
-    correlator.run(np.full((bins, CHANNELS), 40), gate_window(bins, 0, bins - 1))
+    correlator.run(np.full((bins, CHANNELS), 40), gate_window(bins, 1, bins - 2))
     assert correlator.largest_product == (128 * 15) ** 2
 
 
@@ -327,20 +329,94 @@ def test_sum_wraps_at_32_bits():
     assert (offset.frames[0].sums < plain.frames[0].sums).any()
 
 
-def test_second_integration_clears_and_waits_for_frame():
+def test_history_reset_example():
+    # channel 0 closes stage-1 bins of 20 counts before and after a core reset
+    pulses = np.zeros((100, CHANNELS), dtype=np.int64)
+    pulses[:, 0] = 10
+    correlator = Correlator()
+    correlator.run(pulses, [False] * 100)
+    correlator.reset()
+    correlator.run(pulses[:11], gate_window(11, 1, 9))
+
+    # five closes by data bin 9, so lag 4 has a product in that bin alone
+    _, _, sums = parse_frame(correlator.frames[0].data, correlator.schedule)
+    assert sums[("coarse", 0, 1, 4)] == 20 * 20
+    assert not any(sums[("coarse", 0, 1, lag)] for lag in range(5, 12))
+    assert not any(value for key, value in sums.items() if key[0] == "coarse" and key[2] > 1)
+
+
+def test_history_from_before_reset_never_read():
+    bins = 1560
+    rng = np.random.default_rng(12)
+    correlator = Correlator()
+    correlator.history[:] = rng.integers(0, 1 << 48, size=correlator.history.shape)
+
+    # every stage reaches lag 11 in each run, the second one over the words of the first
+    for seed in (13, 14):
+        pulses = pulse_sequence(bins, seed)
+        correlator.run(pulses, gate_window(bins, 1, bins - 2))
+        _, _, sums = parse_frame(correlator.frames[-1].data, correlator.schedule)
+        assert sums == direct_sums(pulses, 1, bins - 2, 8)
+        assert all(value != 0 for key, value in sums.items() if key[0] == "coarse")
+        correlator.reset()
+
+
+# integration
+
+def test_gate_data_bins():
+    # GATE seen high at the boundary that starts bin 10 and low at the one that starts bin 20
+    bins = 40
+    samples = [10 <= n + 1 < 20 for n in range(bins)]
+    pulses = pulse_sequence(bins, 21)
+    correlator = Correlator(snapshot_enable=False)
+    issued = [n + 1 for n in range(bins) if correlator.close_bin(pulses[n], samples[n])]
+
+    assert issued == list(range(11, 21))
+    (frame,) = correlator.frames
+    assert (frame.start_bin, frame.issue_bins) == (10, 10)
+    assert frame.start_cycle == 21 * BIN_CYCLES + 6
+    _, _, sums = parse_frame(frame.data, correlator.schedule)
+    assert sums == direct_sums(pulses, 10, 10, 8)
+
+
+def test_gate_one_bin():
+    bins = 30
+    samples = [n + 1 == 10 for n in range(bins)]
+    pulses = pulse_sequence(bins, 22)
+    correlator = Correlator()
+    issued = [n + 1 for n in range(bins) if correlator.close_bin(pulses[n], samples[n])]
+
+    assert issued == [11]
+    (frame,) = correlator.frames
+    assert (frame.start_bin, frame.issue_bins) == (10, 1)
+    assert frame.start_cycle == 12 * BIN_CYCLES + 6
+    assert not correlator.snapshots
+    _, _, sums = parse_frame(frame.data, correlator.schedule)
+    assert sums == direct_sums(pulses, 10, 1, 8)
+
+
+def test_gate_held_off_start():
     bins = 400
     pulses = pulse_sequence(bins, 3)
-    gates = [10 <= n < 60 or 61 <= n < 350 for n in range(bins)]
+    samples = [10 <= n + 1 < 60 or 62 <= n + 1 <= 350 for n in range(bins)]
     correlator = Correlator()
-    correlator.run(pulses, gates)
+    correlator.run(pulses, samples)
 
     first, second = correlator.frames
-    held_start = math.ceil(first.end_cycle / BIN_CYCLES) - 1
-    assert held_start > 61
-    assert second.start_bin == held_start
-    assert second.issue_bins == 350 - held_start
+    assert (first.start_bin, first.issue_bins) == (10, 50)
+    held = math.ceil(first.end_cycle / BIN_CYCLES) - 1
+    assert held > 62
+    assert (second.start_bin, second.issue_bins) == (held, 351 - held)
     _, _, sums = parse_frame(second.data, correlator.schedule)
-    assert sums == direct_sums(pulses, held_start, 350 - held_start, 8)
+    assert sums == direct_sums(pulses, held, 351 - held, 8)
+
+    # seen high only at the boundary that starts the first free bin
+    samples = [10 <= n + 1 < 60 or n + 1 == held for n in range(bins)]
+    correlator = Correlator()
+    correlator.run(pulses, samples)
+    assert [(frame.start_bin, frame.issue_bins) for frame in correlator.frames] == [(10, 50), (held, 1)]
+    _, _, sums = parse_frame(correlator.frames[1].data, correlator.schedule)
+    assert sums == direct_sums(pulses, held, 1, 8)
 
 
 def test_core_reset():
@@ -396,7 +472,7 @@ def test_snapshot_format(cross_lags):
 
 def test_snapshot_records():
     bins = 400
-    gates = [20 <= n < 120 or 200 <= n < 201 for n in range(bins)]
+    gates = np.logical_or(gate_window(bins, 20, 100), gate_window(bins, 200, 1))
     correlator = Correlator()
     correlator.run(np.zeros((bins, CHANNELS), dtype=np.int64), gates)
 
@@ -413,6 +489,28 @@ def test_snapshot_records():
     quiet.run(np.zeros((bins, CHANNELS), dtype=np.int64), gates)
     assert not quiet.snapshots
     assert quiet.frames[0].start_cycle == 121 * BIN_CYCLES + model.DRAIN_CYCLES
+
+
+@pytest.mark.parametrize("cross_lags", CROSS_RANGE)
+def test_snapshots_wait_for_the_first_bin(cross_lags):
+    bins = 400
+    gates = np.logical_or(gate_window(bins, 10, 120), gate_window(bins, 131, 200))
+    correlator = Correlator(cross_lags)
+    correlator.run(pulse_sequence(bins, 31), gates)
+    period = model.CYCLES_PER_BYTE * correlator.snapshot_record_bytes
+
+    # the first issue bin writes every sum before the first snapshot read
+    first, second = correlator.frames
+    for frame in (first, second):
+        assert frame.issue_cycle + BIN_CYCLES < frame.first_snapshot_edge
+        assert frame.clear_end_edge < frame.first_snapshot_edge
+
+    # every record ends before its frame, and the frame before the next integration starts
+    assert first.end_cycle <= second.issue_cycle
+    for snapshot in correlator.snapshots:
+        owner = first if snapshot.start_cycle < first.start_cycle else second
+        assert owner.issue_cycle + BIN_CYCLES <= snapshot.start_cycle
+        assert snapshot.start_cycle + period <= owner.start_cycle
 
 
 # committed cases
