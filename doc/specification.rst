@@ -550,10 +550,15 @@ logic that it serves. Each SRAM has a 20 um halo.
      - R0
      - south, the west arm
 
-Lane channel S holds lanes 0 to 3 and opens to the west. Its height is sized
-from their logic (about 1,200 cells a lane) at the placement density. B6 and
-B7 face a channel of at least 35 um under the notch, which carries their pins'
-nets west to the hub, since the notch blocks Metal1 to Metal5. H0 and H1 face
+Lane channel S serves lanes 0 to 3 and opens to the west. B6 and B7 face the
+channel under the notch, which serves lanes 6 and 7 and carries their pins'
+nets west to the hub, since the notch blocks Metal1 to Metal5. The height that
+the three bank rows leave under the notch is shared between the two channels
+so that each of the six lanes gets the same placeable height outside the
+halos, about 18.5 um. Neither channel holds all the logic of its lanes, which
+spreads west of the bank rows. With the 40 um channel under the notch of the
+first layout, lanes 6 and 7 filled 87 % of its placeable area and global
+routing overflowed there. H0 and H1 face
 each other across the hub channel in the west arm, and the coarse engine sits
 between them. Lanes 4 and 5 sit below B4 and B5. The 80 um channel between B4 and
 B5 carries the nets of the north test pads and the Metal1 to Metal4 routing

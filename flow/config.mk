@@ -59,6 +59,17 @@ export PRE_CTS_TCL = $(HOOKS)/cts_readout.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# repair after the tree, with the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/cts_repair.tcl
+export FLOW_SDC_FILE = $(FLOW_SDC)
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/macro_antenna.tcl
+
+# finishing: fill goes in after routing, where decap cells would break spacing to the wires
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -32,13 +32,17 @@ WEST_CHANNEL = 80.0
 BACK_GAP = 10.0
 NOTCH_CLEARANCE = 5.0
 
-# lane logic is sized into its channel at the placement density (PLACE_DENSITY)
+# the lane band under B4 and B5 is sized at the placement density (PLACE_DENSITY)
 LANE_DENSITY = 0.62
 
-# B7 faces the notch, which blocks Metal1 to Metal5. Its channel carries the 88
-# signal pins that lane 7 uses on Metal3 and Metal5 at 70 % of their tracks
-# (26 um), and two rows beside the halo for the read data register and ties.
+# B6 and B7 face the notch, which blocks Metal1 to Metal5. Their channel carries
+# the 88 signal pins of each on Metal3 and Metal5 at 70 % of their tracks (26 um),
+# and two rows beside the halo for the read data registers and ties.
 NOTCH_CHANNEL_MIN = 35.0
+
+# lanes served by the two channels of the bank rows
+CHANNEL_S_LANES = 4
+NOTCH_CHANNEL_LANES = 2
 
 # between the pin edges of H0 and H1, outside their halos: both read data
 # registers, their ties and the coarse engine's access logic
@@ -201,17 +205,25 @@ def notch_corner(width, height):
 class Plan:
     """SRAM rows of a core of the given size, in core coordinates."""
 
-    def __init__(self, width, height, bank, history, lane_channel, lane_band):
+    def __init__(self, width, height, bank, history, lane_band):
         bank_w, bank_h = bank
         hist_w, hist_h = history
         self.width, self.height = width, height
         self.bank, self.history = bank, history
         self.notch = notch_corner(width, height)
 
+        # the height left under the notch by the three bank rows is shared so that
+        # each lane of channel S (lanes 0 to 3) and of the notch channel (lanes 6
+        # and 7) gets the same placeable height outside the halos. the lane logic
+        # of both is more than that height holds, and spreads west of the rows.
+        room = self.notch[1] - 3 * bank_h - BACK_GAP
+        share = (room - 3 * HALO - NOTCH_CLEARANCE) / (CHANNEL_S_LANES + NOTCH_CHANNEL_LANES)
+        self.lane_channel = round(2 * HALO + CHANNEL_S_LANES * share, 2)
+
         # bank rows flush with the east edge, B0 and B1 on the south edge
         east = width - 2 * bank_w - BANK_GAP
         far = width - bank_w
-        row_b = bank_h + lane_channel
+        row_b = bank_h + self.lane_channel
         row_c = row_b + bank_h + BACK_GAP
         north = height - bank_h
         self.bank_top = row_c + bank_h
@@ -339,14 +351,11 @@ def main():
     west_arm = 2 * bank[0] + WEST_CHANNEL + NOTCH_CLEARANCE
     width = snap_up(west_arm / (1 - NOTCH_WIDTH), SITE_WIDTH)
 
-    # channel S holds lanes 0 to 3 along the bank rows, and the band under B4 and
-    # B5 the larger of lanes 4 and 5
-    row_length = 2 * bank[0] + BANK_GAP
-    lane_channel = round(2 * HALO + sum(unit_area[f"lane{n}"] for n in range(4)) / (LANE_DENSITY * row_length), 2)
+    # the band under B4 and B5 holds the larger of lanes 4 and 5
     lane_band = round(max(unit_area["lane4"], unit_area["lane5"]) / (LANE_DENSITY * bank[0]), 2)
 
     def plan(height):
-        return Plan(width, height, bank, history, lane_channel, lane_band)
+        return Plan(width, height, bank, history, lane_band)
 
     # height from the utilization target, then raised a row at a time until the macros fit
     needed = cell_area / TARGET_UTILIZATION
@@ -397,7 +406,7 @@ def main():
         f"{min(unit_area[n] for n in lanes):.0f} to {max(unit_area[n] for n in lanes):.0f} um2 with ties",
         f"core width {width} um from the west arm ({west_arm:.2f} um at {1 - NOTCH_WIDTH:.2f} of the width)",
         f"core height {height} um {binding}",
-        f"channel S {lane_channel} um for lanes 0 to 3 ({sum(unit_area[f'lane{n}'] for n in range(4)):.0f} um2), "
+        f"channel S {layout.lane_channel} um for lanes 0 to 3 ({sum(unit_area[f'lane{n}'] for n in range(4)):.0f} um2), "
         f"lane band {lane_band} um under B4 and B5",
         f"notch channel {layout.notch_channel():.2f} um, hub channel {layout.hub_channel:.2f} um between halos",
         f"core {width} x {height} um, die {die_w} x {die_h} um",
@@ -418,7 +427,7 @@ def main():
         f"export READOUT_REGION = {' '.join(str(round(v, 3)) for v in readout)}",
         f"export TARGET_UTILIZATION = {TARGET_UTILIZATION}",
         f"export START_UTILIZATION = {cell_area / free:.3f}",
-        f"export LANE_CHANNEL = {lane_channel}",
+        f"export LANE_CHANNEL = {layout.lane_channel}",
         f"export NOTCH_CHANNEL_MIN = {NOTCH_CHANNEL_MIN}",
         f"export WEST_CHANNEL = {WEST_CHANNEL}",
         "",

@@ -70,6 +70,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
+# the crossing bound above must not hold the ring inputs, which are timed against clk
+# only for their hold in shift. their board budget against ring_clk leaves over 50 ns
+# and is judged at sign-off. with the bound, hold repair could not add their delay.
+set_false_path -setup -from [get_ports {ring_din ring_load}] -to [get_clocks ring_clk]
+
 # clk reaches ring_dout only through the test clock mux, where the pin is a tester
 # output at the shift rate, so the board budget against ring_clk does not apply to it
 set_false_path -from [get_clocks clk] -to [get_ports ring_dout]

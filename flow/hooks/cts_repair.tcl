@@ -1,0 +1,35 @@
+# constraints again, now that the tree is built
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# rd_* are judged against rd_clk at its pad with one corner loaded. with both corners
+# in this session the divided clocks mix their latencies and read -3 ns either way,
+# so repair would chase misses that do not exist. the delay cells ahead of the pad
+# balance these paths instead, and the false path stays in the flow's database only.
+set_false_path -to [get_ports {rd_data[*] rd_valid rd_frame}]
+
+# the same mixing puts the slow corner's latency up to the divider into the fast
+# corner's rd_div edge, so hold into the output registers reads 2.6 ns short while
+# each corner alone needs 0.4 ns at most. their data and reset come from the clk
+# edge that also makes the falling rd_div edge, so delay cells go in by hand: two
+# on each data pin (0.55 ns fast, 1.2 ns slow, against 6 ns of setup slack) and one
+# on each reset pin.
+set_false_path -hold -to [all_registers -clock rd_div]
+foreach register [get_cells [all_registers -clock rd_div]] {
+  set location [lmap value [[sta::sta_to_db_inst $register] getLocation] {ord::dbu_to_microns $value}]
+  foreach {pin count} {D 2 RESET_B 1} {
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
+        -load_pins [get_pins -of_objects $register -filter "lib_pin_name == $pin"] \
+        -buffer_name u_rd_hold_delay -net_name rd_hold_delay
+    }
+  }
+}
+
+# repair on the tree
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
