@@ -19,7 +19,8 @@ LAYER = $(word 2,$(shell $(ORFS) print-$(1) 2>/dev/null | grep '^$(1):'))
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci synth floorplan-size floorplan place cts route final ci-place check-floorplan place-report
+.PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
+	own-checks scan-sim xcheck pads-check bench-cycles signoff views
 
 synth:
 	$(ORFS) synth
@@ -46,6 +47,27 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# seal ring and fill go into the streamed chip's own top cell
+GDS_SOURCE ?= $(RESULTS)/6_final.gds
+GDS_FINISHED ?= $(RESULTS)/jinhua_corr.gds
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_AREA = $(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk)
+DIE_WIDTH = $(shell echo $(DIE_AREA) | awk '{print $$3 - $$1}')
+DIE_HEIGHT = $(shell echo $(DIE_AREA) | awk '{print $$4 - $$2}')
+
+gds: $(GDS_FINISHED)
+
+$(RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory final
+
+# the kit's script hands its width to the PCell's Y length, so the die height goes there
+$(GDS_FINISHED): $(GDS_SOURCE) flow/gds/fill.py flow/floorplan.mk
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd input=$(abspath $<) -rd output=$(abspath $(@:.gds=_sealed.gds)) \
+		-rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
+		-rd offset_x=$(word 1,$(DIE_AREA)) -rd offset_y=$(word 2,$(DIE_AREA))
+	$(PYTHON) flow/gds/fill.py --input $(@:.gds=_sealed.gds) --output $@
+
 # constraints, macros and supplies held to their rules after global placement, and the
 # floorplan after legalization, since keep-outs and halos mean little before it
 ci-place: floorplan
@@ -60,6 +82,35 @@ check-floorplan:
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) \
 		--start-odb $(RESULTS)/2_floorplan.odb \
 		--min-layer $(call LAYER,MIN_ROUTING_LAYER) --max-layer $(call LAYER,MAX_ROUTING_LAYER)
+
+# checks of the targets that the sign-off command does not measure
+CHECKS = $(CURDIR)/build/checks
+OWN_CHECKS = pads-check check-floorplan xcheck bench-cycles scan-sim
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -s $$check || failed=1; done; exit $$failed
+
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST ?= $(CHECKS)/jinhua_corr_final.v
+scan-sim:
+	@mkdir -p $(CHECKS)
+	@NETLIST_ODB=$(FINAL_ODB) NETLIST=$(FINAL_NETLIST) openroad -threads 1 -no_init -no_splash -exit \
+		scripts/write_netlist.tcl >$(CHECKS)/write_netlist.log 2>&1 || \
+		{ echo "FAIL scan-sim: no netlist from $(FINAL_ODB), see $(CHECKS)/write_netlist.log"; exit 1; }
+	@$(PYTHON) scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out $(CHECKS)/scan
+
+xcheck:
+	@$(PYTHON) scripts/xcheck.py --out $(CHECKS)/xcheck
+
+# the pad list alone with PADS_ODB empty
+PADS_ODB ?= $(FINAL_ODB)
+pads-check:
+	@if [ -n "$(PADS_ODB)" ]; then openroad -no_init -python -no_splash -exit scripts/check_pads.py \
+		--odb $(PADS_ODB); else $(PYTHON) scripts/check_pads.py; fi
+
+# reads BENCH_LOG when given, else runs the workload
+BENCH_LOG ?=
+bench-cycles:
+	@$(PYTHON) scripts/bench_cycles.py --out $(CHECKS)/bench $(if $(BENCH_LOG),--log $(BENCH_LOG))
 
 # timing in the flow's and the functional constraints, the worst paths and a picture of the placement
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -77,6 +128,22 @@ place-report: place
 	$(OPENROAD) -no_init -exit $(WORK_HOME)/write_def.tcl
 	klayout -zz -r scripts/layout_png.py -rd layout=$(RESULTS)/3_place.def -rd lefs=$(PICTURE_LEFS) \
 		-rd png=$(WORK_HOME)/jinhua_corr_place.png
+
+# the whole sign-off on the routed, filled chip, then the checks of the project's own
+SIGNOFF_OUT ?= build/signoff/jinhua_corr
+signoff: gds
+	signoff run signoff/jinhua_corr.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); status=$$?; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+# hand-off views. each timing model is written in a session of its own, since with
+# several corners loaded the fast model takes the slow corner's clock-to-output.
+VIEWS = $(CURDIR)/build/views
+views: gds
+	for corner in slow typ fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	mkdir -p $(VIEWS)
+	cp $(GDS_FINISHED) $(RESULTS)/jinhua_corr.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(foreach corner,slow typ fast,$(RESULTS)/jinhua_corr_$(corner).lib) $(VIEWS)/
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
 
 # any other target of the flow, for example clean_floorplan or gui_place
 orfs-%:

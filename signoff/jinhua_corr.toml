@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/jinhua_corr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jinhua_corr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jinhua_corr/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/jinhua_corr/base/jinhua_corr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

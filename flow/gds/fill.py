@@ -1,0 +1,204 @@
+import argparse
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--input", required=True)
+parser.add_argument("--output", required=True)
+parser.add_argument("--tile", type=float, default=240.0)
+arguments = parser.parse_args()
+
+layout = db.Layout()
+layout.read(arguments.input)
+top = layout.top_cell()
+dbu = layout.dbu
+
+
+def units(value):
+    return round(value / dbu)
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+DRAWING, PIN, FILLER, NOFILL, SLIT = 0, 2, 22, 23, 24
+ACTIV, GATPOLY, CONT, NSD, PSD, SALBLOCK, NWELL, NBULAY, PWELL = 1, 5, 6, 7, 14, 28, 31, 32, 46
+TRANS, EDGESEAL, NOMETFILLER = (26, 0), (39, 0), (160, 0)
+PAD_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
+MEMORY_CELLS = ("RM_IHPSG13_",)
+STANDARD_CELLS = ("sg13g2_",)
+
+# Metal fill stays out of the pad cells, and on Metal1 to Metal4 out of the SRAMs, so the kit's
+# characterized layouts keep their own metal. No Metal1 square fits between a standard cell's
+# pins at the keep-out, so those cells are skipped there to save time.
+METALS = [
+    {"name": "Metal1", "number": 8, "keepout": 1.0, "trans": 1.0, "squares": [(4.0, 1.2), (1.6, 1.2)], "memory": True, "standard": True},
+    {"name": "Metal2", "number": 10, "keepout": 1.0, "trans": 1.0, "squares": [(4.0, 1.2), (1.6, 1.2)], "memory": True, "standard": False},
+    {"name": "Metal3", "number": 30, "keepout": 1.0, "trans": 1.0, "squares": [(3.2, 2.0)], "memory": True, "standard": False},
+    {"name": "Metal4", "number": 50, "keepout": 1.0, "trans": 1.0, "squares": [(3.2, 2.0)], "memory": True, "standard": False},
+    {"name": "Metal5", "number": 67, "keepout": 1.0, "trans": 1.0, "squares": [(3.2, 2.0)], "memory": False, "standard": False},
+    {"name": "TopMetal1", "number": 126, "keepout": 3.0, "trans": 4.9, "squares": [(6.0, 3.0)], "memory": False, "standard": False},
+    {"name": "TopMetal2", "number": 134, "keepout": 3.0, "trans": 4.9, "squares": [(6.0, 3.0)], "memory": False, "standard": False},
+]
+
+# Activ squares and GatPoly squares sit in alternate rows, so the two fills never overlap
+# and keep 1.15 um between them. Only the cell outlines and the seal ring keep them out,
+# because no device layer may be drawn over a cell.
+FRONT_SQUARE, FRONT_GAP = 4.8, 1.15
+FRONT_PITCH_Y = 2 * (FRONT_SQUARE + FRONT_GAP)
+FRONT = [
+    {"name": "Activ", "number": ACTIV, "row": 0.0, "spacing": 0.6, "outline": 1.5, "bond": 11.2, "seal": 4.9,
+     "shapes": [((ACTIV, DRAWING), 1.0), ((GATPOLY, DRAWING), 1.1), ((CONT, DRAWING), 1.1), ((NWELL, DRAWING), 1.0),
+                ((NBULAY, DRAWING), 1.0), ((PWELL, 21), 1.5), (TRANS, 1.0), ((ACTIV, NOFILL), 0.0)]},
+    {"name": "GatPoly", "number": GATPOLY, "row": FRONT_SQUARE + FRONT_GAP, "spacing": 0.8, "outline": 1.5, "bond": 11.2, "seal": 4.9,
+     "shapes": [((ACTIV, DRAWING), 1.1), ((GATPOLY, DRAWING), 1.1), ((CONT, DRAWING), 1.1), ((PSD, DRAWING), 1.1),
+                ((NSD, 21), 1.1), ((SALBLOCK, DRAWING), 1.1), ((NWELL, DRAWING), 1.1), ((NBULAY, DRAWING), 1.1),
+                (TRANS, 1.1), ((GATPOLY, NOFILL), 0.0)]},
+]
+
+# seal ring and the area inside it
+seal_cells = {cell.cell_index() for cell in layout.each_cell() if not cell.bbox(layer(*EDGESEAL)).empty()}
+seal = db.Region(top.begin_shapes_rec(layer(*EDGESEAL)))
+if seal.is_empty():
+    raise SystemExit("fill: no seal ring (EdgeSeal 39/0) in the layout")
+
+# The notch is filled like the rest of the die, because its block comes only in the next
+# revision and the density windows over it count in this one.
+inside = seal.merged().holes()
+area = inside.bbox()
+
+# cell outlines by kind
+kinds = {"pad": set(), "memory": set(), "standard": set()}
+outlines = {"pad": db.Region(), "bond": db.Region(), "memory": db.Region(), "standard": db.Region(), "cell": db.Region()}
+for instance in top.each_inst():
+    if instance.cell_index in seal_cells:
+        continue
+    name = instance.cell.name
+    box = instance.bbox()
+    kind = "pad" if name.startswith(PAD_CELLS) else "memory" if name.startswith(MEMORY_CELLS) else \
+        "standard" if name.startswith(STANDARD_CELLS) else None
+    if kind:
+        kinds[kind].add(instance.cell_index)
+        outlines[kind].insert(box)
+    if name.startswith("bondpad_"):
+        outlines["bond"].insert(box)
+    outlines["cell"].insert(box)
+for region in outlines.values():
+    region.merge()
+
+
+def nearby(spec, window, distance, skipped=()):
+    shapes = top.begin_shapes_rec_touching(layer(*spec), window.enlarged(units(distance)))
+    if skipped:
+        shapes.unselect_cells(list(skipped))
+    found = db.Region(shapes)
+    return found.sized(units(distance)) if distance > 0 else found
+
+
+def top_level(spec, window, distance):
+    found = db.Region(top.shapes(layer(*spec))) & db.Region(window.enlarged(units(distance)))
+    return found.sized(units(distance)) if distance > 0 else found
+
+
+# Each tile is filled inside a wider window and keeps the squares whose lower left corner it
+# holds. Squares then lie on one grid across the die and keep their spacing at tile edges.
+def placements(scratch, tile, width):
+    for instance in scratch.each_inst():
+        for trans in instance.cell_inst.each_trans():
+            x, y = trans.disp.x, trans.disp.y
+            if tile.left <= x < tile.right and tile.bottom <= y < tile.top:
+                yield db.Box(x, y, x + width, y + width)
+
+
+def square_cell(number, size):
+    cell = layout.create_cell(f"fill_{number}_{size}")
+    cell.shapes(layer(number, FILLER)).insert(db.Box(0, 0, units(size), units(size)))
+    return cell
+
+
+def tiles(border):
+    step = units(arguments.tile)
+    x = area.left
+    while x < area.right:
+        y = area.bottom
+        while y < area.top:
+            tile = db.Box(x, y, min(x + step, area.right), min(y + step, area.top))
+            yield tile, tile.enlarged(units(border))
+            y += step
+        x += step
+
+
+scratch = layout.create_cell("fill_scratch")
+templates = []
+
+# metals
+for metal in METALS:
+    started = time.time()
+    number = metal["number"]
+    passes = [(square_cell(number, size), size, spacing) for size, spacing in metal["squares"]]
+    templates += [cell for cell, _, _ in passes]
+    kept_out = ["pad"] + ["memory"] * metal["memory"] + ["standard"] * metal["standard"]
+    skipped = set().union(*(kinds[kind] for kind in kept_out))
+    blocked_cells = db.Region()
+    for kind in kept_out:
+        blocked_cells += outlines[kind]
+    blocked_cells = blocked_cells.sized(units(metal["keepout"]))
+    target = top.shapes(layer(number, FILLER))
+    border = 3 * max(size + spacing for _, size, spacing in passes) + metal["keepout"]
+    placed = 0
+    for tile, window in tiles(border):
+        blocked = db.Region()
+        for datatype in (DRAWING, PIN, SLIT):
+            blocked += nearby((number, datatype), window, metal["keepout"], skipped)
+        blocked += nearby((number, NOFILL), window, 0.0)
+        blocked += nearby(NOMETFILLER, window, 0.0)
+        blocked += nearby(TRANS, window, metal["trans"])
+        blocked += blocked_cells & db.Region(window)
+        free = (inside & db.Region(window)) - blocked
+        for cell, size, spacing in passes:
+            if free.is_empty():
+                break
+            pitch = units(size + spacing)
+            left = db.Region()
+            scratch.clear_insts()
+            scratch.fill_region(free, cell.cell_index(), db.Box(0, 0, units(size), units(size)),
+                                db.Vector(pitch, 0), db.Vector(0, pitch), db.Point(0, 0),
+                                left, db.Vector(units(spacing), units(spacing)), None)
+            for box in placements(scratch, tile, units(size)):
+                target.insert(box)
+                placed += 1
+            free = left
+    print(f"fill: {metal['name']} {placed} squares in {time.time() - started:.1f} s", flush=True)
+
+# activ and gatpoly
+for front in FRONT:
+    started = time.time()
+    number = front["number"]
+    cell = square_cell(number, FRONT_SQUARE)
+    templates.append(cell)
+    blocked_cells = (outlines["cell"] - outlines["bond"]).sized(units(front["outline"])) + outlines["bond"].sized(units(front["bond"]))
+    blocked_seal = seal.sized(units(front["seal"]))
+    target = top.shapes(layer(number, FILLER))
+    border = 3 * FRONT_PITCH_Y + front["bond"]
+    placed = 0
+    for tile, window in tiles(border):
+        blocked = (blocked_cells + blocked_seal) & db.Region(window)
+        for spec, distance in front["shapes"]:
+            blocked += top_level(spec, window, distance)
+        free = (inside & db.Region(window)) - blocked
+        if free.is_empty():
+            continue
+        scratch.clear_insts()
+        scratch.fill_region(free, cell.cell_index(), db.Box(0, 0, units(FRONT_SQUARE), units(FRONT_SQUARE)),
+                            db.Vector(units(FRONT_SQUARE + front["spacing"]), 0), db.Vector(0, units(FRONT_PITCH_Y)),
+                            db.Point(0, units(front["row"])), None, db.Vector(0, 0), None)
+        for box in placements(scratch, tile, units(FRONT_SQUARE)):
+            target.insert(box)
+            placed += 1
+    print(f"fill: {front['name']} {placed} squares in {time.time() - started:.1f} s", flush=True)
+
+for cell in [scratch, *templates]:
+    layout.delete_cell(cell.cell_index())
+layout.write(arguments.output)
