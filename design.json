@@ -32,7 +32,8 @@
     "data": ["tests/cases/*"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=resets", "+test=ring", "+test=readout", "+test=gate", "+test=saturation", "+test=test_mode"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=ring", "+test=readout", "+test=gate", "+test=saturation", "+test=test_mode",
+                 "+test=history_reset", "+test=gate_bins", "+test=snapshot_clear"]
   },
   "spec": "doc/specification.rst",
   "model": "model/jinhua_model.py",
