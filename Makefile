@@ -20,7 +20,7 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
-	own-checks scan-sim xcheck pads-check bench-cycles signoff views
+	own-checks scan-sim xcheck pads-check bench-cycles signoff views picture
 
 synth:
 	$(ORFS) synth
@@ -144,6 +144,10 @@ views: gds
 	cp $(GDS_FINISHED) $(RESULTS)/jinhua_corr.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
 	cp $(foreach corner,slow typ fast,$(RESULTS)/jinhua_corr_$(corner).lib) $(VIEWS)/
 	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
+
+# the picture of the finished chip in the README
+picture: gds
+	klayout -zz -r scripts/gds_png.py -rd gds=$(GDS_FINISHED) -rd png=doc/images/jinhua_corr_route.png
 
 # any other target of the flow, for example clean_floorplan or gui_place
 orfs-%:

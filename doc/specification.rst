@@ -14,6 +14,9 @@ Radio-Astronomy", 1998, section 3.1: every delayed value loads exactly one
 multiplier, and the top bits of every accumulator can be sampled while the
 correlator runs.
 
+The RTL that this document describes is frozen at commit fe8cb70. A later
+change to the function is made as an ECO on the frozen design.
+
 Sizes
 -----
 

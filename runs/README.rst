@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full chip. Slack is at the slow corner
 (1.08 V, 125 C) in mode ``func`` with 5 % OCV and 0.22 ns setup uncertainty,
-from ``scripts/place_timing.tcl`` unless the record says otherwise.
+from ``scripts/place_timing.tcl`` unless the record says otherwise (from run 11 on,
+the sign-off command on the routed chip).
 Register-to-register slack leaves out the rd_* outputs, whose forwarded clock
 is ideal before the clock tree. Hold, overflow and DRC columns stay empty
 until a run reaches the stage that measures them. A record of each run that
@@ -110,5 +111,25 @@ decided something is in this folder, named by its run number.
      - -0.647 (before hold repair)
      -
      -
+     - 2.29
+     - 0.523
+   * - 10
+     - RTL of fe8cb70, floorplan of run 9
+     - global routing, stopped: overflow under the notch
+     - +0.056 (clock tree, one corner)
+     - 0
+     - +0.050 (clock tree, fast)
+     - did not converge
+     -
+     - 2.29
+     - 0.523
+   * - 11
+     - RTL of fe8cb70, flow of be2852e (placement with the earlier flow SDC)
+     - routed, filled GDS with seal ring; whole sign-off run
+     - -2.990 (sign-off, max RC)
+     - -124.2 (129 endpoints)
+     - met in every mode and corner (sign-off)
+     - 0
+     - 0 router markers
      - 2.29
      - 0.523

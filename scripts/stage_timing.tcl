@@ -12,10 +12,14 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# routed databases are extracted, earlier ones estimated from placement
+# routed databases are extracted, earlier ones estimated from placement. the
+# extraction reaches the timer only through a SPEF, as in the flow's final report.
 if {[string match "5_2*" $odb] || [string match "6_*" $odb]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/timing_[file rootname $odb].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,127 @@
+Run 11: first full pass to a routed, filled GDS
+===============================================
+
+The RTL of commit fe8cb70, which is the frozen RTL, through the whole flow at
+eight threads: ``make cts``, then ``make orfs-do-4_1_cts orfs-do-4_cts``
+again with the clock-tree hook of commit be2852e, ``make orfs-do-5_1_grt``,
+``make orfs-do-5_2_route``, the fill-cell and finishing steps of the flow,
+and ``make gds``. Synthesis and placement read ``flow/constraints/flow.sdc``
+before commit be2852e added the false path that keeps the crossing bound off
+the ring inputs; every later stage ran with the scripts of be2852e. The whole
+``signoff run`` then ran at twelve threads, and ``make own-checks`` beside it.
+
+Floorplan and size
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 3,034 x 2,170 um (6,583,780 um2), pad-limited
+   * - core
+     - 2,293.44 x 997.92 um at (370.08, 370.44) um
+   * - starting utilization
+     - 0.523 of the 842,002 um2 left by SRAMs, halos and the notch
+   * - channel S, notch channel, hub channel
+     - 114.22 um, 62.11 um, 78.09 um between halos
+   * - synthesized cells
+     - 24,902 (23,007 as sign-off counts them, of 62,000 allowed)
+   * - final instances
+     - 71,919, of them 38,279 fill cells, 958 antenna diodes, 883 clock
+       buffers, 4,273 repair buffers and 3,780 flip-flops
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to detailed placement
+     - 11 min
+     - placed utilization 0.569
+   * - clock tree and repair
+     - 2 min
+     - no setup miss; 79 hold buffers, hold +0.051 ns (both corners loaded,
+       readout output registers held out)
+   * - global routing
+     - 11 min
+     - no overflow, 7.3 % of the tracks used, 870 SRAM diodes; setup repaired
+       to +0.063 ns, hold left at -0.114 ns on ``u_core.u_ring.ring_word[14]``
+       (both corners loaded)
+   * - detailed routing
+     - 61 min
+     - 16,032, 8,042, 8,050, 42, 19 and 0 violations over the rounds, 0 after
+       the antenna repairs; 1,930,405 um of wire, 226,889 vias
+   * - finishing and GDS
+     - 9 min
+     - seal ring and fill in ``jinhua_corr.gds``
+
+The detailed router spent most of its time on Metal2 (4,889 shorts and 2,454
+spacing violations after the second round), where the layer adjustment of 0.2
+leaves the most wire. With 0.65 on Metal2, 0.5 on Metal3 and 0.15 above,
+global routing of the same database still needed extra rounds (2,818
+congested cells after five, at the mouth of channel S), so that setting was
+not used.
+
+Timing
+------
+
+From ``scripts/stage_timing.tcl`` on ``6_final.odb``, one corner at a time,
+``func``, extracted with the flow's nominal rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - setup WNS
+     - -2.269 ns (64 endpoints, TNS -68.853 ns)
+     - +2.077 ns
+   * - hold WNS
+     - +0.132 ns
+     - +0.028 ns
+
+Sign-off reads the slow corner with maximum RC and gives -2.990 ns on 129 of
+8,095 endpoints. The worst path starts at the readout's
+``fetch2_bank[1]`` and passes ``_40761_`` (sg13g2_nand3_1), which drives a
+routed net of 319 fF with a 4.8 ns slope. The same nets give the 74 slew and
+29 capacitance misses of ``electrical``. Global routing's repair did not see
+these loads, and the flow has no repair after detailed routing yet. A
+first attempt at a repair on the routed database, with the flow's global
+routes read back and an incremental global route, stopped with GRT-0116
+(congestion) and is not part of the flow.
+
+An earlier version of ``scripts/stage_timing.tcl`` extracted the routed
+database without passing the parasitics to the timer through a SPEF, and read
+setup at +0.955 ns and hold at -0.081 ns. Those figures are wrong and are not
+used.
+
+Supplies
+--------
+
+The flow's own static analysis gives 1.01 % drop on VDD and 9.86 % on VSS.
+Every node above 10 mV lies on the top row under the notch (y = 967.68 um),
+whose ground rail has no strap above it, since the straps stop at the notch.
+
+Own checks
+----------
+
+``make own-checks`` passed every check on ``6_final.odb``::
+
+    PASS pads-check: ... 72 sites, 16 pulses in order between supplies on the west, 14 core and 10 I/O supplies, 8 empty sites beside the notch
+    PASS starting utilization 0.523 in the area left by SRAMs, halos and the notch (target 0.52 within 0.02)
+    PASS no signal wire above Metal5 (0 nets)
+    PASS xcheck: 23980 cycles after reset, 9934 bytes (7946 in a frame); 0 unknown control samples, ...
+    PASS bench-cycles: ... tap to write 5 to 5 cycles over banks 0 to 7 (at most 6), bin_cycles 272, missed_updates 0 (109 s)
+    PASS scan-sim: chains of 1885 and 1885 flops (0 on the falling edge) shift 0101, 0011 and a single 1 bit for bit, 399 reset nets held high (246 s)
+
+Sign-off
+--------
+
+The whole run's lines as far as it got are in the next section of this record.
