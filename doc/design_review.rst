@@ -8,8 +8,8 @@ that the review worked through, its severity, the fix that the specification
 now carries, and the test or run that covers it. Testbench runs are named by
 their plusargs (``test=workload`` and so on). Where the covering run needs
 the routed chip, the entry says that it has not run yet. A second review of
-the plan added items R10 to R12, and their testbench runs have not yet run
-in sign-off.
+the plan added items R10 to R12. Their testbench runs passed in the bench of
+the whole sign-off run of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,9 @@ in sign-off.
        B5. The width is set by that row and the height by the 52 %
        utilization target.
      - Floorplan check script (macro fit, halos, channel width, keep-outs)
-       in CI on the placed database. Global and detailed routing without
-       overflow there have not run yet.
+       in CI on the placed database. Global routing of run 11 had no
+       overflow and detailed routing no marker, after the channel under the
+       notch was widened (run 10 overflowed there).
    * - R7
      - Readout registers on ``clk`` launch data on the edge at which rd_clk
        rises. At the fast corner the data leads the forwarded clock, and the
@@ -97,8 +98,8 @@ in sign-off.
        changes half an rd_clk period from the sampling edge.
      - Receiver-side stability check in every bench run; placed timing of
        rd_* against rd_clk at the slow and fast corners with the readout
-       clocks propagated. Sign-off timing on the routed chip has not run
-       yet.
+       clocks propagated. In sign-off on the routed chip of run
+       11, rd_* meet setup and hold at every corner.
    * - R8
      - A ring-commanded core reset clears the core's side of the
        configuration toggle crossing but not the ring's, so after release an
@@ -121,8 +122,9 @@ in sign-off.
        core-reset command is masked.
      - ``test=test_mode``: the ring shifts on clk, the reset synchronizers
        pass RST_N through and ``core_reset`` is ignored in test mode. The
-       scan shift simulation of both chains with alternating patterns on
-       the final netlist has not run yet.
+       scan shift simulation of both chains with alternating patterns
+       passed on the final netlist of run 11 (``make own-checks``), with no
+       reset net changing during the shift.
    * - R10
      - A reset cannot clear the history SRAMs. After a core reset with
        channel 0 closing stage-1 bins of 20 counts, lag 4 reads a word from

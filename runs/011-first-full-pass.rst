@@ -92,10 +92,14 @@ Sign-off reads the slow corner with maximum RC and gives -2.990 ns on 129 of
 ``fetch2_bank[1]`` and passes ``_40761_`` (sg13g2_nand3_1), which drives a
 routed net of 319 fF with a 4.8 ns slope. The same nets give the 74 slew and
 29 capacitance misses of ``electrical``. Global routing's repair did not see
-these loads, and the flow has no repair after detailed routing yet. A
-first attempt at a repair on the routed database, with the flow's global
-routes read back and an incremental global route, stopped with GRT-0116
-(congestion) and is not part of the flow.
+these loads, and the flow has no repair after detailed routing yet. Two
+attempts at a repair on the routed database, one corner loaded, are not part
+of the flow. Hold repair with the flow's global routes read back stopped in
+the incremental global route with GRT-0116 (congestion). ``repair_design``
+and ``repair_timing -setup`` took the slow-corner setup from -2.269 to
+-0.247 ns (nominal RC) by resizing 62 cells, since no buffer could be added
+(RSZ-0075), and with ``-allow_congestion`` the detailed router then stopped
+with DRT-1010 (non-orthogonal wires) on nets beside the resized cells.
 
 An earlier version of ``scripts/stage_timing.tcl`` extracted the routed
 database without passing the parasitics to the timer through a SPEF, and read
@@ -124,4 +128,61 @@ Own checks
 Sign-off
 --------
 
-The whole run's lines as far as it got are in the next section of this record.
+``signoff run signoff/jinhua_corr.toml -j 12`` on ``6_final.odb`` and
+``jinhua_corr.gds``. These are its lines after 67 minutes, when the gate-level
+netlists for ``gatesim`` and for the power workload were still being built
+and the last DRC decks were still running. The checks marked FAIL in which
+the only failing item is a stale row of ``signoff/pending`` passed every
+item of their own; those rows are now removed::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  size         2 of 2 items passed (23007 of the 62000 cells planned)
+    FAIL  placement    3 of 4 items passed (stale pending row)
+    FAIL  structure    6 of 7 items passed (stale pending row)
+    FAIL  antenna      1 of 2 items passed (stale pending row)
+    FAIL  crossings    12 of 13 items passed (stale pending row)
+    OPEN  routing      5 of 6 items passed
+            fail top_layer: 40 nets above Metal5: clk on TopMetal2 at 2929.000 362.000 um, ...
+    FAIL  equiv        6 of 7 items passed (stale pending row)
+    FAIL  parasitics   3 of 4 items passed (stale pending row)
+    OPEN  electrical   9 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 74 pins over; worst wire12708/A 4.851 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 29 pins over; worst _34390_/Y 395.2 fF (at most 300)
+    FAIL  corners      12 of 13 items passed (stale pending row)
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/slow_1p08V_125C: -2.9895 ns, u_core.u_readout.fetch2_bank[1]$_DFF_PN0_/Q to
+            u_core.u_readout.fifo_data[1]$_DFFE_PN_/D; 129 of 8095 endpoints miss, by 124.2 ns in all
+    FAIL  lvs          26 of 27 items passed (stale pending row)
+    PASS  bench        14 of 14 items passed
+    FAIL  macros       11 of 12 items passed (stale pending row)
+    FAIL  grid         11 of 12 items passed (stale pending row)
+    PASS  coverage     3 of 3 items passed
+    FAIL  exceptions   3 of 4 items passed (stale pending row)
+    FAIL  constrained  19 of 20 items passed (stale pending row)
+    OPEN  clocks       17 of 19 items passed
+            fail slew/func/typ_1p20V_25C: 315.43 ps (at most 150), u_core.g_lane[7].u_lane.u_bank.rd_data[22]$_DFF_P_/CLK
+    FAIL  sdc          23 of 24 items passed (stale pending row)
+
+The density deck had found Metal2 under its 25 % minimum in three 800 um
+windows (21.5 % to 23.6 %, rule M2Fil.h) between x = 400 and 1,600 um and y
+= 0 and 1,200 um, the west arm with its hub logic; the main deck's four
+finished parts and the wells deck had found nothing. No verdict line was
+printed before this record was written.
+
+Failing checks by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Checks
+   * - timing on the routed chip
+     - slack (setup at the slow corner), electrical (slew and capacitance on
+       the same nets), clocks (clock slew on three registers)
+   * - layout
+     - routing (top_layer, counted on the bond pads; see ``signoff/pending``),
+       drc (Metal2 density), ir (flow's analysis: the ground rail under the
+       notch)
+   * - not finished
+     - gatesim, rtl, power, ir, record

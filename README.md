@@ -23,9 +23,9 @@ west arm, and B4/B5 sit on the north edge of the west arm.
 
 Figures come from the runs of the runs table in `runs/`, most of them from
 run 11, the first pass to a routed, filled GDS with its seal ring. The design
-is not signed off: setup at the slow corner, slew and capacitance, clock slew
-and the ground drop under the notch miss their targets, and each open item is
-in `signoff/pending`.
+is not signed off: setup at the slow corner, slew and capacitance, clock slew,
+Metal2 density and the ground drop under the notch miss their targets, and
+each open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Source (commit, run) |
 |---|---|---|---|
@@ -37,14 +37,18 @@ in `signoff/pending`.
 | Routing | Metal1 to Metal5, no router marker | 0 markers, 0 opens and shorts; signal wiring on Metal2 to Metal5 (the command also counts the pads' bond pad cells, see `signoff/pending`) | run 11 (`signoff`, routing; `make own-checks`) |
 | Antennas | no violation | none | run 11 (`signoff`, antenna) |
 | Static IR drop | 3 % per rail | flow's own analysis 1.01 % on VDD, 9.86 % on VSS, all on the top row under the notch | run 11 (flow final report) |
-| DRC, LVS, power, gate-level simulation, equivalence | no violation | see the record of run 11 | run 11 |
+| LVS | every pin and port on its net | met | run 11 (`signoff`, lvs) |
+| Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 11 (`signoff`, equiv) |
+| DRC with fill | the kit's decks, density included | Metal2 under its 25 % minimum in three 800 um windows of the west arm (21.5 % to 23.6 %); the decks that finished found nothing else | run 11 (`signoff`, drc) |
+| Gate-level simulation, power | every bench run on both netlists; workload power | not finished in the whole run of run 11 | run 11 |
 | Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | 48c248a, `make own-checks` (bench-cycles) in run 11 |
 | Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | 48c248a, run 11 |
 | Scan | two chains, every flop on clk in test mode | 1,885 and 1,885 flops, shifted bit for bit on the final netlist | run 11 (`make own-checks`, scan-sim) |
 | Starting utilization | 52 % of the area left by SRAMs, halos and notch | 52.3 % (56.9 % placed) | run 11 (`make own-checks`) |
 | Pads | the statement of work's counts and sides | 72 sites, 16 pulses in order on the west, 14 core and 10 I/O supplies, 8 empty sites | run 11 (`make own-checks`, pads-check) |
 | Cells | about 31,000, at most 62,000 | 24,902 synthesized; 32,383 standard cells in the routed chip, without fill cells, diodes, pads and SRAMs | run 11 |
-| Coverage | 90 % of lines and branches | 99.6 % lines, 99.5 % branches | 72bbe13, run 9 (bench of seven runs) |
+| Bench | every run passes on the RTL | ten of ten runs pass | 48c248a, run 11 (`signoff`, bench) |
+| Coverage | 90 % of lines and branches | met with the ten runs (3 of 3 items); 99.6 % lines and 99.5 % branches with the seven runs of run 9 | 48c248a, run 11 (`signoff`, coverage) |
 | Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 20 of 20 | 72bbe13, run 9 (bench of seven runs) |
 
 ## Status
@@ -64,8 +68,11 @@ Open, each listed in `signoff/pending` with its figure: setup at the slow
 corner and the slew and capacitance misses on the same long nets, which need
 repair after detailed routing; clock slew on three registers of bank 7; the
 ground drop on the top row under the notch, which needs a strap or via row
-along the notch edge; and the checks that the whole run of run 11 had not
-finished when this was written. A repair on the routed database is not yet a
+along the notch edge; Metal2 density in three windows of the west arm, which
+needs a denser fill between the routed wires; and the checks that the whole
+run of run 11 had not finished when this was written. The timing models of
+`make views` are written from the flow's constraints, in which the readout
+pins are cut, so they carry no rd_* arcs yet. A repair on the routed database is not yet a
 working stage of the flow. The design is not signed off.
 
 ## Own checks
