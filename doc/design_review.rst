@@ -32,8 +32,8 @@ the whole sign-off run of run 11.
        E4 holds a valid update.
      - ``test=workload`` with the clock gates in: ``missed_updates`` = 0 and
        sums equal to the model's; snapshot and frame bytes compared with the
-       model in ``test=readout``. The same runs on the synthesized and final
-       netlists (gate-level simulation) have not run yet.
+       model in ``test=readout``. The same runs passed on the synthesized and
+       final netlists in the gate-level simulation of run 11.
    * - R2
      - With all 24 idle slots at the end of the bin, a snapshot needs 17
        reads a bank in a 24-cycle window while the port drains 12 bytes, so

@@ -129,9 +129,8 @@ Sign-off
 --------
 
 ``signoff run signoff/jinhua_corr.toml -j 12`` on ``6_final.odb`` and
-``jinhua_corr.gds``. These are its lines after 67 minutes, when the gate-level
-netlists for ``gatesim`` and for the power workload were still being built
-and the last DRC decks were still running. The checks marked FAIL in which
+``jinhua_corr.gds``. These are its lines after 77 minutes, when the power
+workload and the last DRC decks were still running. The checks marked FAIL in which
 the only failing item is a stale row of ``signoff/pending`` passed every
 item of their own; those rows are now removed::
 
@@ -163,6 +162,13 @@ item of their own; those rows are now removed::
     OPEN  clocks       17 of 19 items passed
             fail slew/func/typ_1p20V_25C: 315.43 ps (at most 150), u_core.g_lane[7].u_lane.u_bank.rd_data[22]$_DFF_P_/CLK
     FAIL  sdc          23 of 24 items passed (stale pending row)
+    FAIL  gatesim      20 of 21 items passed (stale pending row)
+    FAIL  rtl          7 of 8 items passed (stale pending row)
+            note: not a full proof: 8 of 14307 compare points rest on 20000 random cycles
+    PASS  mutants      2 of 2 items passed
+            note: survivor 10 (all): rtl/corr_core.sv:280: u_core.u_reset_cfg.test_mode stuck at 0 at pin B of u_core.u_scan_out_gate0
+            note: survivor 14 (all): rtl/reset_sync.sv:11: u_core.u_reset_cfg.stage1 is never reset
+            note: survivor 26 (all): rtl/update_schedule.sv:63: u_core.u_schedule.hist_lag is never reset
 
 The density deck had found Metal2 under its 25 % minimum in three 800 um
 windows (21.5 % to 23.6 %, rule M2Fil.h) between x = 400 and 1,600 um and y
@@ -185,4 +191,4 @@ Failing checks by class:
        drc (Metal2 density), ir (flow's analysis: the ground rail under the
        notch)
    * - not finished
-     - gatesim, rtl, power, ir, record
+     - power, ir, record

@@ -39,8 +39,10 @@ each open item is in `signoff/pending`.
 | Static IR drop | 3 % per rail | flow's own analysis 1.01 % on VDD, 9.86 % on VSS, all on the top row under the notch | run 11 (flow final report) |
 | LVS | every pin and port on its net | met | run 11 (`signoff`, lvs) |
 | Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 11 (`signoff`, equiv) |
+| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (8 of 14,307 compare points by 20,000 random cycles) | run 11 (`signoff`, rtl) |
+| Gate-level simulation | every bench run on both netlists, three random starts and all ones | met | run 11 (`signoff`, gatesim) |
 | DRC with fill | the kit's decks, density included | Metal2 under its 25 % minimum in three 800 um windows of the west arm (21.5 % to 23.6 %); the decks that finished found nothing else | run 11 (`signoff`, drc) |
-| Gate-level simulation, power | every bench run on both netlists; workload power | not finished in the whole run of run 11 | run 11 |
+| Power | workload power of the final netlist | not finished in the whole run of run 11 | run 11 |
 | Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | 48c248a, `make own-checks` (bench-cycles) in run 11 |
 | Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | 48c248a, run 11 |
 | Scan | two chains, every flop on clk in test mode | 1,885 and 1,885 flops, shifted bit for bit on the final netlist | run 11 (`make own-checks`, scan-sim) |
@@ -49,7 +51,7 @@ each open item is in `signoff/pending`.
 | Cells | about 31,000, at most 62,000 | 24,902 synthesized; 32,383 standard cells in the routed chip, without fill cells, diodes, pads and SRAMs | run 11 |
 | Bench | every run passes on the RTL | ten of ten runs pass | 48c248a, run 11 (`signoff`, bench) |
 | Coverage | 90 % of lines and branches | met with the ten runs (3 of 3 items); 99.6 % lines and 99.5 % branches with the seven runs of run 9 | 48c248a, run 11 (`signoff`, coverage) |
-| Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 20 of 20 | 72bbe13, run 9 (bench of seven runs) |
+| Mutants | 85 % of 30, 70 % of 20 in control | met with the ten runs (2 of 2 items; survivors 10, 14 and 26 of the first draw); 27 of 30 and 20 of 20 with the seven runs of run 9 | 48c248a, run 11 (`signoff`, mutants) |
 
 ## Status
 
