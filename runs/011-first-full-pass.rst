@@ -170,11 +170,18 @@ item of their own; those rows are now removed::
             note: survivor 14 (all): rtl/reset_sync.sv:11: u_core.u_reset_cfg.stage1 is never reset
             note: survivor 26 (all): rtl/update_schedule.sv:63: u_core.u_schedule.hist_lag is never reset
 
-The density deck had found Metal2 under its 25 % minimum in three 800 um
-windows (21.5 % to 23.6 %, rule M2Fil.h) between x = 400 and 1,600 um and y
-= 0 and 1,200 um, the west arm with its hub logic; the main deck's four
-finished parts and the wells deck had found nothing. No verdict line was
-printed before this record was written.
+    OPEN  drc          3 of 8 items passed
+            fail rule/M2Fil.h: 3 of 'Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+            fail rule/Slt.c.TM1: 4 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+            fail rule/Slt.c.TM2: 10 of 'Max. TopMetal2 width without requiring a slit = 30.00'
+            fail rule/TV2.a: 104 of 'Min. and max. TopVia2 width: 0.9 um' at (2651.04, 1381.82) and 103 more
+            fail rule/TV2.b: 147 of 'Min. TopVia2 space: 1.06 um' at (2668.24, 1379.84) and 146 more
+
+The Metal2 windows (21.5 % to 23.6 %) lie between x = 400 and 1,600 um and y
+= 0 and 1,200 um, the west arm with its hub logic, where the routed wiring
+leaves the fill too little room. The wide shapes are in the core ring and the
+pad straps, and the TopVia2 markers at the ring beside the northeast core
+corner. No verdict line was printed before this record was written.
 
 Failing checks by class:
 
@@ -188,7 +195,7 @@ Failing checks by class:
        the same nets), clocks (clock slew on three registers)
    * - layout
      - routing (top_layer, counted on the bond pads; see ``signoff/pending``),
-       drc (Metal2 density), ir (flow's analysis: the ground rail under the
-       notch)
+       drc (Metal2 density, top-metal slits, TopVia2), ir (flow's analysis:
+       the ground rail under the notch)
    * - not finished
      - power, ir, record

@@ -24,7 +24,8 @@ west arm, and B4/B5 sit on the north edge of the west arm.
 Figures come from the runs of the runs table in `runs/`, most of them from
 run 11, the first pass to a routed, filled GDS with its seal ring. The design
 is not signed off: setup at the slow corner, slew and capacitance, clock slew,
-Metal2 density and the ground drop under the notch miss their targets, and
+DRC (density, top-metal slits, TopVia2) and the ground drop under the notch
+miss their targets, and
 each open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Source (commit, run) |
@@ -41,7 +42,7 @@ each open item is in `signoff/pending`.
 | Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 11 (`signoff`, equiv) |
 | Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (8 of 14,307 compare points by 20,000 random cycles) | run 11 (`signoff`, rtl) |
 | Gate-level simulation | every bench run on both netlists, three random starts and all ones | met | run 11 (`signoff`, gatesim) |
-| DRC with fill | the kit's decks, density included | Metal2 under its 25 % minimum in three 800 um windows of the west arm (21.5 % to 23.6 %); the decks that finished found nothing else | run 11 (`signoff`, drc) |
+| DRC with fill | the kit's decks, density included | 3 of 8 items: Metal2 under its 25 % minimum in three 800 um windows of the west arm (21.5 % to 23.6 %); 14 wide TopMetal1 and TopMetal2 shapes without slits in the ring and pad straps; 251 TopVia2 width and space markers at the ring beside the northeast core corner | run 11 (`signoff`, drc) |
 | Power | workload power of the final netlist | not finished in the whole run of run 11 | run 11 |
 | Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | 48c248a, `make own-checks` (bench-cycles) in run 11 |
 | Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | 48c248a, run 11 |
@@ -71,10 +72,15 @@ corner and the slew and capacitance misses on the same long nets, which need
 repair after detailed routing; clock slew on three registers of bank 7; the
 ground drop on the top row under the notch, which needs a strap or via row
 along the notch edge; Metal2 density in three windows of the west arm, which
-needs a denser fill between the routed wires; and the checks that the whole
+needs a denser fill between the routed wires; slits in the wide top-metal
+shapes of the ring and pad straps, and the TopVia2 arrays at the ring beside
+the northeast core corner; and the checks that the whole
 run of run 11 had not finished when this was written. The timing models of
 `make views` are written from the flow's constraints, in which the readout
-pins are cut, so they carry no rd_* arcs yet. A repair on the routed database is not yet a
+pins are cut, so they carry no rd_* arcs yet. Three mutants of the first draw
+survive the ten-run bench (a scan-out gate input stuck at 0, and two
+registers without reset, `u_reset_cfg.stage1` and `u_schedule.hist_lag`);
+each still needs a test that catches it. A repair on the routed database is not yet a
 working stage of the flow. The design is not signed off.
 
 ## Own checks
