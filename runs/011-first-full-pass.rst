@@ -109,9 +109,10 @@ used.
 Supplies
 --------
 
-The flow's own static analysis gives 1.01 % drop on VDD and 9.86 % on VSS.
-Every node above 10 mV lies on the top row under the notch (y = 967.68 um),
-whose ground rail has no strap above it, since the straps stop at the notch.
+The flow's own static analysis, with its default activity, gives 1.01 % drop
+on VDD and 9.86 % on VSS. Every node above 10 mV lies on the top row under
+the notch (y = 967.68 um), whose ground rail has no strap above it, since the
+straps stop at the notch. Sign-off's figures at the workload are below.
 
 Own checks
 ----------
@@ -129,8 +130,7 @@ Sign-off
 --------
 
 ``signoff run signoff/jinhua_corr.toml -j 12`` on ``6_final.odb`` and
-``jinhua_corr.gds``. These are its lines after 77 minutes, when the power
-workload and the last DRC decks were still running. The checks marked FAIL in which
+``jinhua_corr.gds``. Its lines, in the order they were printed. The checks marked FAIL in which
 the only failing item is a stale row of ``signoff/pending`` passed every
 item of their own; those rows are now removed::
 
@@ -181,7 +181,28 @@ The Metal2 windows (21.5 % to 23.6 %) lie between x = 400 and 1,600 um and y
 = 0 and 1,200 um, the west arm with its hub logic, where the routed wiring
 leaves the fill too little room. The wide shapes are in the core ring and the
 pad straps, and the TopVia2 markers at the ring beside the northeast core
-corner. No verdict line was printed before this record was written.
+corner. The run ended after 90 minutes::
+
+    FAIL  power        3 of 4 items passed (stale pending row)
+            power_mw 83.868 (macros 25.840, clock 23.731, pads 12.990)
+    FAIL  ir           2 of 3 items passed (stale pending row)
+            drop/VDD: 0.37908 % (at most 3), 4.55 mV at clkbuf_leaf_258_clk_core_regs (1846.32, 970.952)
+            drop/VSS: 1.3647 % (at most 3), 16.4 mV at clkbuf_4_10_0_u_core.g_lane[7].u_lane.gclk (2334.48, 967.29)
+    PASS  goals        4 of 4 items passed
+    OPEN  record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for jinhua_corr: run once with --record, and commit it
+    SIGNOFF FAIL jinhua_corr (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings,
+    placement, macros, grid, antenna, power, ir, lvs, corners, parasitics, sdc, constrained, exceptions;
+    open: routing, drc, slack, clocks, electrical, record
+
+Every check listed as failed failed only on its stale pending row, which is
+now removed. Other figures of the run: clock latency 3.86 ns, clock skew
+0.504 ns, port skew 0.284 ns, utilization 63.0 % of the core with the
+SRAMs, 1,930,405 um of signal wire.
+
+Sign-off's drop is far below the flow's own 9.86 % on VSS, which uses the
+flow's default activity (173 mW) rather than the workload's 84 mW, but both
+put the worst node on the top row under the notch.
 
 Failing checks by class:
 
@@ -195,7 +216,6 @@ Failing checks by class:
        the same nets), clocks (clock slew on three registers)
    * - layout
      - routing (top_layer, counted on the bond pads; see ``signoff/pending``),
-       drc (Metal2 density, top-metal slits, TopVia2), ir (flow's analysis:
-       the ground rail under the notch)
-   * - not finished
-     - power, ir, record
+       drc (Metal2 density, top-metal slits, TopVia2)
+   * - not run
+     - record (needs a whole run with ``--record``)
