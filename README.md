@@ -85,7 +85,10 @@ pins are cut, so they carry no rd_* arcs yet. Three mutants of the first draw
 survive the ten-run bench (a scan-out gate input stuck at 0, and two
 registers without reset, `u_reset_cfg.stage1` and `u_schedule.hist_lag`);
 each still needs a test that catches it. A repair on the routed database is not yet a
-working stage of the flow. The design is not signed off.
+working stage of the flow, and `make signoff` has not yet run from a clean
+checkout from start to end: run 11 was made stage by stage with the same
+scripts, its placement reading the flow's constraints before the ring-input
+false path was added. The design is not signed off.
 
 ## Own checks
 
