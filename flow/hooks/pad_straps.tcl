@@ -241,6 +241,15 @@ foreach entry [concat $beyond $within] {
   set swire [odb::dbSWire_create $net ROUTED]
   set bus [side_rect $side {*}$span $pad_near [depth_to_coordinate $side [micron 178.0]]]
   set pieces [fingers {*}$span]
+  # over the ring's width the strap is drawn whole: near a ring corner the end of
+  # the ring side across it, on the strap's layer, would otherwise leave a gap
+  # under 2 um to the next finger (TM2.b)
+  if {$side in {south north}} {
+    set ring_across [list [$ring yMin] [$ring yMax]]
+  } else {
+    set ring_across [list [$ring xMin] [$ring xMax]]
+  }
+  odb::dbSBox_create $swire $layer {*}[side_rect $side {*}$span {*}$ring_across] STRIPE
   foreach finger $pieces {
     set strap [side_rect $side {*}$finger $pad_near $ring_far]
     odb::dbSBox_create $swire $layer {*}$strap STRIPE
