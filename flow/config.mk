@@ -80,12 +80,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/macro_antenna.tcl
 
-# repair after detailed routing, with extracted parasitics (ROUTE_ECO = 1), off until the
-# router takes the changed nets: in the first use it stopped on a buffered net (DRT-0206)
+# repair after detailed routing, in the router's session, on the extraction scaled as sign-off
+# scales it for each corner. the route step erases the flow's own margin variables, so the
+# repair has its own.
 export POST_DETAIL_ROUTE_TCL = $(HOOKS)/route_eco.tcl
-export ROUTE_ECO ?= 0
-# the route step erases the flow's own margin variables, so the repair gets its own
-export ROUTE_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTE_ECO ?= 1
+export ROUTE_ECO_SLEW_MARGIN = 10
+export ROUTE_ECO_CAP_MARGIN = 10
+export ROUTE_ECO_SETUP_MARGIN = 0.1
+export ROUTE_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # finishing: fill goes in after routing, where decap cells would break spacing to the wires
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

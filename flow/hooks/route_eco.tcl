@@ -1,43 +1,77 @@
-# slew, capacitance and setup repair on the routed chip, in the router's own
-# session so that the router takes the changes incrementally, as it does for
-# antenna diodes. a fresh session that reads the routed database routes every
-# net again (over 300,000 markers on run 11), so this is no stage of its own.
+# slew, capacitance, setup and hold repair on the routed chip, in the router's own
+# session (ROUTE_ECO = 1). the global router follows the repair incrementally, so
+# that each net whose pins change or move gets new guides before the router takes
+# it again; without that the router stops on a buffered net whose old guides miss
+# its new pins (DRT-0206, first use in run 12).
 if {![env_var_equals ROUTE_ECO 1]} {
   return
 }
 
-define_process_corner -ext_model_index 0 X
+# extract_parasitics rewrites the router's patch wires into shapes that the router
+# then refuses (DRT-1010), so the routed database is extracted in a session of its
+# own and only the SPEF comes back. sign-off reads the same extraction with its
+# capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one (the
+# C_UNIT of its SPEF files), so each corner here reads a copy scaled alike.
+# changed nets are estimated from placement.
 proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_route_$name.spef
-  write_spef $spef
-  read_spef $spef
-  utl::info FLW 81 [format "%s: setup %s ns, %d slew and %d capacitance violators" $name \
-    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
+  set stem $::env(RESULTS_DIR)/5_2_route_$name
+  write_db $stem.odb
+  set script [open $stem.tcl w]
+  puts $script "read_db $stem.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $stem.spef"
+  close $script
+  exec [info nameofexecutable] -no_init -no_splash -exit $stem.tcl >@ stdout 2>@ stderr
+  file delete $stem.odb $stem.tcl
+  set file [open $stem.spef]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    utl::error FLW 86 "$stem.spef: no capacitance unit of 1 PF to scale"
+  }
+  estimate_parasitics -placement
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open ${stem}_$corner.spef w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+  file delete $stem.spef
+  utl::info FLW 81 [format "%s: setup %s ns, hold %s ns, %d slew and %d capacitance violators" $name \
+    [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 eco_extract eco_before
 
-# only added and resized cells move
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-# a failed repair leaves its finished changes for the router
+
+# the same layers and adjustments as the global route step
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# buffer removal is left out: it merges the global routes of two nets, and on
+# routes read back from the guides it stops with GRT-0703. a failed repair
+# leaves its finished changes for the router.
 if {[catch {
-  repair_design_helper
-  repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  repair_design -verbose -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
 } message]} {
   utl::warn FLW 84 "repair after routing stopped: $message"
 }
 
-set changed 0
+# only added and resized cells move
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr changed
+    lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -47,9 +81,28 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 82 "$changed cells added or resized after routing"
+utl::info FLW 82 "[llength $changed] cells added or resized after routing"
 
-if {$changed == 0} {
+# the wires of every net on a changed cell are routed again
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 85 "[dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+if {[llength $changed] == 0} {
   return
 }
 detailed_route {*}$::all_args
