@@ -42,6 +42,90 @@ proc eco_extract {name} {
     [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+# repair_design judges a net by its placement estimate, so a routed net whose
+# detour breaks a limit can stay (after run 12's repair: one SRAM input over its
+# slew limit, three outputs over their capacitance limit). each such pin is taken
+# from the timer's own report: a standard cell that drives it is sized up, and an
+# SRAM output, which has no larger size, gets a buffer beside it. pad pins face
+# the board and are left alone.
+proc eco_limit_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && [llength [get_pins -quiet $name]] == 1} {
+      set inst [[sta::sta_to_db_inst [[get_pins $name] instance]] getMaster]
+      if {![$inst isPad]} {
+        lappend pins $name
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_next_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} {
+    return {}
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $drive && [llength [get_lib_cells -quiet */${family}_$larger]] > 0} {
+      return ${family}_$larger
+    }
+  }
+  return {}
+}
+
+set ::eco_buffers 0
+proc eco_limits {} {
+  for {set round 0} {$round < 3} {incr round} {
+    set pins [eco_limit_pins]
+    if {[llength $pins] == 0} {
+      return
+    }
+    foreach name $pins {
+      set net [get_nets -of_objects [get_pins $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        utl::warn FLW 88 "$name: no single driving pin"
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isBlock]} {
+        # insert_buffer stops here on the estimator's state (EST-0104), so the
+        # buffer is made in the database; detailed placement puts it beside the pin
+        set block [ord::get_db_block]
+        set db_net [[sta::sta_to_db_pin $driver] getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_limit_$::eco_buffers]
+        set buffered [odb::dbNet_create $block eco_limit_net_$::eco_buffers]
+        incr ::eco_buffers
+        foreach load [$db_net getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $buffered
+          }
+        }
+        [$buffer findITerm A] connect $db_net
+        [$buffer findITerm X] connect $buffered
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        $buffer setLocation $x [expr {$y - [ord::microns_to_dbu 5]}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 87 "$name: a buffer at the output of $cell_name"
+        continue
+      }
+      set size [eco_next_size $master]
+      if {$size eq {}} {
+        utl::warn FLW 88 "$name: $cell_name ([$master getName]) has no larger size"
+        continue
+      }
+      replace_cell $cell_name [lindex [get_lib_cells */$size] 0]
+      utl::info FLW 87 "$name: $cell_name sized from [$master getName] to $size"
+    }
+  }
+}
+
 eco_extract eco_before
 
 set block [ord::get_db_block]
@@ -61,6 +145,7 @@ if {[catch {
   repair_design -verbose -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
+  eco_limits
 } message]} {
   utl::warn FLW 84 "repair after routing stopped: $message"
 }
