@@ -167,3 +167,67 @@ Failing checks by class
      - routing
      - the bond pad cells' TopMetal2 counted as signal wiring above Metal5
        (``scripts/check_floorplan.py``: no signal wire above Metal5)
+
+The whole run, completed
+------------------------
+
+The sign-off run of run 12 was stopped with the session that started it. In
+the next session the same clone, with the same results, was brought forward to
+commit bbbc95c (this record, the README, the pending list and the layout
+picture; no input of any stage), and ``make signoff NUM_CORES=10`` was run
+there again. Make found the GDS up to date, so it ran only the whole
+``signoff run signoff/jinhua_corr.toml -j 10 --record`` and ``make own-checks``
+(132 min, beside a flow run of run 13). A first attempt read ``lock`` as N/A,
+since the clone's folder had no ``../shared`` beside it; it was stopped after
+21 minutes and started again once that folder was linked there. Its lines:
+
+.. code-block:: text
+
+   signoff 1.6d: jinhua_corr (block, ihp-sg13g2); logs in build/signoff/jinhua_corr
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  placement    3 of 3 items passed, 16 s
+   PASS  structure    6 of 6 items passed, 27 s
+   PASS  antenna      1 of 1 items passed, 53 s
+   PASS  equiv        6 of 6 items passed, 78 s
+   PASS  crossings    12 of 12 items passed, 87 s
+   PASS  parasitics   3 of 3 items passed, 2433 s
+   OPEN  electrical   15 of 19 items passed, 2433 s
+   PASS  corners      12 of 12 items passed, 2434 s
+   OPEN  slack        41 of 42 items passed, 2434 s
+   OPEN  routing      5 of 6 items passed, 3079 s
+   PASS  grid         11 of 11 items passed, 3500 s
+   PASS  lvs          26 of 26 items passed, 3506 s
+   PASS  macros       11 of 11 items passed, 4628 s
+   PASS  bench        15 of 15 items passed, 4750 s
+   PASS  rtl          7 of 7 items passed, 4756 s
+   PASS  exceptions   3 of 3 items passed, 4965 s
+   PASS  constrained  19 of 19 items passed, 4965 s
+   PASS  clocks       19 of 19 items passed, 4965 s
+   PASS  sdc          23 of 23 items passed, 4966 s
+   PASS  coverage     3 of 3 items passed, 4966 s
+   PASS  gatesim      22 of 22 items passed, 5194 s
+   PASS  mutants      2 of 2 items passed, 5477 s
+   OPEN  drc          3 of 4 items passed, 6509 s
+   PASS  power        3 of 3 items passed, 7445 s
+   PASS  ir           2 of 2 items passed, 7507 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row jinhua_corr:record: remove the row
+   figures: bench_missed_updates=0 bench_bin_cycles=272 bench_tap_to_write_cycles=5 bench_workload_from_ns=80082 bench_workload_to_ns=4.8003e+05 synth_cells=24868 die_area_um2=6.5838e+06 core_area_um2=2.2887e+06 cell_area_um2=5.34
+   SIGNOFF FAIL jinhua_corr (not signed off): 25 passed; failed: record; open: routing, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its figures went to ``runs/signoff.csv``, which is committed with this record.
+The ``record`` failure only asks for the pending row ``record`` to be removed,
+since nothing failed under it; the row is gone. The other four open groups are
+the misses listed above (setup, slew and capacitance, the TM2.b marker, and the
+tool row for the routing layer). Every item of ``gatesim`` (22, the eleven
+bench runs on both netlists), ``mutants``, ``rtl`` and ``coverage`` passed, and
+the project's own checks passed after it (pads, utilization 0.523, the
+floorplan, scan chains of 1,885 and 1,885 flops, the four-state reset run, the
+bench's 5 cycles to each bank and the scan shift of both chains).
