@@ -89,6 +89,8 @@ export ROUTE_ECO_SLEW_MARGIN = 10
 export ROUTE_ECO_CAP_MARGIN = 10
 export ROUTE_ECO_SETUP_MARGIN = 0.1
 export ROUTE_ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# rounds at most: each later round takes what the extraction of the rerouted chip still shows
+export ROUTE_ECO_ROUNDS = 3
 
 # finishing: fill goes in after routing, where decap cells would break spacing to the wires
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -126,75 +126,109 @@ proc eco_limits {} {
   }
 }
 
-eco_extract eco_before
-
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# the same layers and adjustments as the global route step
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# buffer removal is left out: it merges the global routes of two nets, and on
-# routes read back from the guides it stops with GRT-0703. a failed repair
-# leaves its finished changes for the router.
-if {[catch {
-  repair_design -verbose -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN)
-  repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-  repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
-  eco_limits
-} message]} {
-  utl::warn FLW 84 "repair after routing stopped: $message"
-}
-
-# only added and resized cells move
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# one round: repair in the global router's incremental mode, then detailed
+# placement of the new and resized cells, and the router on their nets. the
+# first round runs the resizer's repairs; a later round takes what the extraction
+# of the rerouted chip still shows (after run 13's round, one SRAM input on a
+# rerouted net was over its slew limit at sign-off).
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 82 "[llength $changed] cells added or resized after routing"
 
-# the wires of every net on a changed cell are routed again
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+  # the same layers and adjustments as the global route step
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # buffer removal is left out: it merges the global routes of two nets, and on
+  # routes read back from the guides it stops with GRT-0703. a failed repair
+  # leaves its finished changes for the router.
+  if {[catch {
+    if {$round == 0} {
+      repair_design -verbose -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN) -cap_margin $::env(ROUTE_ECO_CAP_MARGIN)
+    }
+    if {$round == 0 || [sta::worst_slack_cmd max] < 0} {
+      repair_timing -setup -setup_margin $::env(ROUTE_ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+    }
+    if {$round == 0 || [sta::worst_slack_cmd min] < 0} {
+      repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
+    }
+    eco_limits
+  } message]} {
+    utl::warn FLW 84 "repair after routing stopped: $message"
+  }
+
+  # only added and resized cells move
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-utl::info FLW 85 "[dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+  utl::info FLW 82 "round $round: [llength $changed] cells added or resized after routing"
 
-if {[llength $changed] == 0} {
-  return
-}
-detailed_route {*}$::all_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  # the wires of every net on a changed cell are routed again
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 85 "round $round: [dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_$round.rpt
+
+  if {[llength $changed] == 0} {
+    return 0
+  }
   detailed_route {*}$::all_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+  }
+  return 1
 }
-eco_extract eco_after
+
+# rounds go on while the extraction shows a miss that a round can take: negative
+# slack, or a limit broken at a pin other than a pad's
+eco_extract eco_before
+for {set round 0} {$round < $::env(ROUTE_ECO_ROUNDS)} {incr round} {
+  if {$round > 0 && [llength [eco_limit_pins]] == 0 &&
+      [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+    break
+  }
+  # a later round that stops leaves the chip as the round before routed it, unless
+  # it stopped after taking wires off; sign-off's routing check then shows the nets
+  if {[catch {eco_round $round} routed]} {
+    utl::warn FLW 89 "round $round of the repair after routing stopped: $routed"
+    if {$round == 0} {
+      error $routed
+    }
+    break
+  }
+  if {!$routed} {
+    break
+  }
+  eco_extract eco_after_$round
+}
