@@ -143,3 +143,13 @@ decided something is in this folder, named by its run number.
      - 0 router markers; 1 DRC marker
      - 2.29
      - 0.523
+   * - 13
+     - RTL of fe8cb70, flow of 5654261 (repair after routing on); ``make signoff`` from a clean checkout
+     - routed, filled GDS with seal ring; sign-off cut off by the session's end after its timing reports
+     - +0.034 (sign-off's timing report, max RC)
+     - 0
+     - +0.065 (sign-off's timing report)
+     - 0
+     - 0 router markers; DRC not reached
+     - 2.29
+     - 0.523

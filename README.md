@@ -23,29 +23,29 @@ in the west arm, and B4/B5 sit on the north edge of the west arm.
 ## Targets and results
 
 Figures come from the runs of the runs table in `runs/`, most of them from
-run 12. Run 12 is `make signoff` from a clean checkout, to a
-routed, filled GDS with its seal ring and the sign-off run in both modes at
-every corner, whose gate-level simulation, mutants, DRC and RTL check were
-still running when this README was written (DRC and the RTL check come from
-`signoff run --only` on the same files). The design is not signed off: setup at the slow
-corner misses by 0.228 ns on 28 endpoints, a few pins break the slew and
-capacitance limits, and one DRC marker remains; each open item is in
-`signoff/pending`.
+run 12, a `make signoff` from a clean checkout to a routed, filled GDS with
+its seal ring and the whole sign-off run in both modes at every corner
+(`SIGNOFF FAIL`: 25 checks passed; open: slack, electrical, drc and the tool
+row for routing; its figures are in `runs/signoff.csv`). Run 13 turned on the
+repair after routing; its sign-off run was cut off by the end of the session
+that ran it, after the timing reports, which read setup +0.034 ns at the slow
+corner and one SRAM input pin over its slew limit. The design is not signed
+off; each open item is in `signoff/pending`.
 
 | Target | Specification | Measured | Source (commit, run) |
 |---|---|---|---|
-| Core clock, setup | 7.352 ns, 0.22 ns uncertainty, 5 % OCV, extracted | slow corner -0.228 ns on 28 of 8,095 endpoints (2.402 ns in all); worst register-to-register path -0.185 ns, from `u_core.u_schedule.coarse_phase` into the coarse counters; run 11 read -2.990 ns on 129 | aab406e flow, run 12 (`signoff`, slack) |
+| Core clock, setup | 7.352 ns, 0.22 ns uncertainty, 5 % OCV, extracted | run 13: slow corner +0.034 ns, met in every mode and corner (sign-off's timing reports; the run had no verdict). Run 12: -0.228 ns on 28 of 8,095 endpoints; run 11: -2.990 ns on 129 | 5654261 flow, run 13; aab406e flow, run 12 (`signoff`, slack) |
 | Hold, both modes, every corner | not negative | met, worst +0.065 ns at the fast corner (41 of 42 slack items pass, the one miss is the setup above) | run 12 (`signoff`, slack) |
 | Readout against rd_clk at its pin | 5.5 ns setup, 1.5 ns hold, 10 pF | met at every corner (setup +2.637 ns at the slow corner) | run 12 (`signoff`, slack) |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | fanout met; 2 SRAM input pins over their 0.595 ns slew limit (worst 0.615 ns) and 3 outputs over 300 fF (worst 330 fF) at the slow corner; run 11 had 74 and 29 | run 12 (`signoff`, electrical) |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | run 13: one SRAM input pin over its 0.595 ns slew limit (0.617 ns at `u_core.u_coarse.u_h1.u_sram/A_DIN[12]`), no capacitance miss apart from the pads' own pins (sign-off's timing reports). Run 12: 2 slew and 3 capacitance misses; run 11: 74 and 29 | run 13; run 12 (`signoff`, electrical) |
 | Clock tree | fanout 8, clock slew 150 ps at typical | fanout met; clock slew at most 127.5 ps at the typical corner (run 11: 315 ps on three bank 7 registers), port skew within its limits | run 12 (`signoff`, clocks) |
 | Routing | Metal1 to Metal5, no router marker | 0 markers, 0 opens and shorts; signal wiring on Metal2 to Metal5 (the command also counts the pads' bond pad cells, see `signoff/pending`) | run 12 (`signoff`, routing; `make own-checks`) |
 | Antennas | no violation | none | run 12 (`signoff`, antenna) |
 | Static IR drop | 3 % per rail, fed from the supply pads | VDD 0.49 %, VSS 0.82 % at the sustained workload (run 11: 0.38 % and 1.36 %) | run 12 (`signoff`, ir) |
 | LVS | every pin and port on its net | met (26 of 26 items) | run 12 (`signoff`, lvs) |
 | Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 12 (`signoff`, equiv) |
-| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (7 of 7 items) | run 12 (`signoff --only rtl` on the same files) |
-| Gate-level simulation | every bench run on both netlists, three random starts and all ones | met on run 11 with its ten runs; run 12's whole run was still simulating when this README was written | run 11 (`signoff`, gatesim) |
+| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (7 of 7 items) | run 12 (`signoff`, rtl) |
+| Gate-level simulation | every bench run on both netlists, three random starts and all ones | met, 22 of 22 items (the eleven bench runs on both netlists) | run 12 (`signoff`, gatesim) |
 | DRC with fill | the kit's decks, density included | one TopMetal2 space marker (1.3 um against 2.0) where a gap between the fingers of the east VDD pad strap ends above the ring's corner; Metal2 density (worst window 26.2 % on the run 11 layout with the same fill), slits and TopVia2 pass | 07d0d78 fill, run 12 (`signoff --only drc`) |
 | Power | workload power of the final netlist | 84.3 mW at the sustained workload (macros 25.8 mW, clock 24.1 mW, pads 13.0 mW) | run 12 (`signoff`, power) |
 | Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | run 12 (`make own-checks`, bench-cycles) |
@@ -80,23 +80,26 @@ drawn as fingers of at most 25 um, the TopVia2 arrays leave the grid's own
 vias alone, and the fill no longer drops the pieces too small for its first
 squares, which lifted the west-arm Metal2 windows over 25 %.
 
+Run 13 turned on the repair after detailed routing
+(`flow/hooks/route_eco.tcl`): the routed chip is extracted in a session of its
+own, each corner reads the SPEF scaled as sign-off scales it, and the global
+router runs incrementally around the repair so that every changed net gets
+new guides before the router takes it again. It took setup at the slow corner
+from -0.464 ns to +0.034 ns and left one SRAM input over its slew limit, on a
+net that the repair's own reroute made; the repair now runs in rounds, each
+ending with an extraction, until no such miss is left (at most three).
+
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at the slow corner, -0.228 ns on 28 endpoints. The worst is the
-  scan input `scan_in[1]` through four hold delay cells into the scan data
-  pin of its first flop, which the functional mode deselects; the worst
-  register-to-register path is `u_core.u_schedule.coarse_phase` into the
-  coarse counters (-0.185 ns).
-- Slew on 2 SRAM input pins (0.615 ns against 0.595) and capacitance on 3
-  outputs (330 fF against 300) at the slow corner.
-- A repair after detailed routing is written (`flow/hooks/route_eco.tcl`)
-  but off: in its first use it buffered 9 nets and the incremental route
-  then stopped with DRT-0206 on a buffered net, whose old guides no longer
-  reached its pins. The next step is to route the changed nets globally again
-  in the same session before the router takes them. A separate session that
-  reads the routed database routes every net again, so that is no way out.
-- One TopMetal2 space marker where a gap between two fingers of the east VDD
-  pad strap ends 1.3 um above the ring's northeast corner.
+- Slew on one SRAM input pin at the slow corner (run 13: 0.617 ns against
+  0.595 at `u_core.u_coarse.u_h1.u_sram/A_DIN[12]`).
+- Setup at the slow corner missed by 0.228 ns in run 12, the last run with a
+  verdict; run 13's timing reports read +0.034 ns, and the row stays until a
+  run's verdict shows it met.
+- DRC: run 12 had one TopMetal2 space marker where a gap between two fingers
+  of the east VDD pad strap ended above the ring's northeast corner. The
+  straps are now drawn whole over the ring's width; no run since has reached
+  DRC.
 - The routing item counts the pads' bond pad cells as signal wiring above
   Metal5 (a row whose reason starts with `tool:`); `scripts/check_floorplan.py`
   checks that no signal wire lies above Metal5 and stands in for it.
@@ -106,16 +109,8 @@ Open, each listed in `signoff/pending` with its figure:
   pins: the scan-out gate's B input stuck at 0 (its A input is tied low until
   the flow stitches the chain), and `u_schedule.hist_lag` without reset (it is
   cleared at slot 269 of bin 0, before the first issue bin and while no SRAM
-  access depends on it). The new run `status_copy` catches the third,
+  access depends on it). The run `status_copy` catches the third,
   `u_reset_cfg.stage1` without reset.
-
-Run 12 is one `make signoff` from a clean checkout with two interruptions,
-both recorded in `runs/012-clean-checkout-pass.rst`: the clone was brought
-forward to later commits that changed no input of the stages already run,
-and the route step ran a second time with the repair after routing off. Its
-sign-off run had not ended when this README was written, so its verdict line
-and the record of figures, `runs/signoff.csv`, are still to come (a row of
-`signoff/pending`). The design is not signed off.
 
 ## Own checks
 
@@ -171,7 +166,7 @@ KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 PDK in
 | `make signoff` | everything above, then `signoff run signoff/jinhua_corr.toml --record` (the figures go to `runs/signoff.csv`) and `make own-checks` |
 | `make own-checks` | the project's own checks |
 | `make views` | hand-off views: GDS, LEF, Liberty for each corner timed in the functional mode, netlist, SPEF and the SDC of both modes, into `build/views` |
-| `make final ROUTE_ECO=1` | the flow with the repair after detailed routing turned on (not yet working, see Status) |
+| `make final ROUTE_ECO=0` | the flow without the repair after detailed routing |
 | `python3 -m pytest tests` | the model's tests |
 
 `build/` holds every result and is rebuilt by make from the committed files.
