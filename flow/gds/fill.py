@@ -33,15 +33,19 @@ STANDARD_CELLS = ("sg13g2_",)
 # Metal fill stays out of the pad cells, and on Metal1 to Metal4 out of the SRAMs, so the kit's
 # characterized layouts keep their own metal. No Metal1 square fits between a standard cell's
 # pins at the keep-out, so those cells are skipped there to save time.
-# Metal2 is routed densely beside the SRAMs of the west arm, where a keep-out of 1 um left
-# 800 um windows under the 25 % density rule (M2Fil.h): there the keep-out is 0.45 um (the
-# rule MFil.c asks 0.42) and a last pass places squares of the minimum width, 1 um.
+# Metal2 to Metal5 are routed densely in the west arm, whose SRAMs take no fill on Metal2 to
+# Metal4, and with a keep-out of 1 um the 800 um windows there fell under the 25 % density
+# rule (M2Fil.h before run 12; M3Fil.h in run 14, a window at 24.97 %). On these layers the keep-out is
+# 0.45 um (the rule MFil.c asks 0.42), and after the squares of the first size two more passes
+# place squares of 1.6 um and of the minimum width, 1 um, beside the wires. The first size
+# stays 3.2 um on Metal3 to Metal5, where 4 um squares took the chip's Metal5 to 59.6 %
+# against the global limit of 60 %.
 METALS = [
     {"name": "Metal1", "number": 8, "keepout": 1.0, "trans": 1.0, "squares": [(4.0, 1.2), (1.6, 1.2)], "memory": True, "standard": True},
     {"name": "Metal2", "number": 10, "keepout": 0.45, "trans": 1.0, "squares": [(4.0, 1.2), (1.6, 0.6), (1.0, 0.45)], "memory": True, "standard": False},
-    {"name": "Metal3", "number": 30, "keepout": 1.0, "trans": 1.0, "squares": [(3.2, 2.0)], "memory": True, "standard": False},
-    {"name": "Metal4", "number": 50, "keepout": 1.0, "trans": 1.0, "squares": [(3.2, 2.0)], "memory": True, "standard": False},
-    {"name": "Metal5", "number": 67, "keepout": 1.0, "trans": 1.0, "squares": [(3.2, 2.0)], "memory": False, "standard": False},
+    {"name": "Metal3", "number": 30, "keepout": 0.45, "trans": 1.0, "squares": [(3.2, 2.0), (1.6, 0.6), (1.0, 0.45)], "memory": True, "standard": False},
+    {"name": "Metal4", "number": 50, "keepout": 0.45, "trans": 1.0, "squares": [(3.2, 2.0), (1.6, 0.6), (1.0, 0.45)], "memory": True, "standard": False},
+    {"name": "Metal5", "number": 67, "keepout": 0.45, "trans": 1.0, "squares": [(3.2, 2.0), (1.6, 0.6), (1.0, 0.45)], "memory": False, "standard": False},
     {"name": "TopMetal1", "number": 126, "keepout": 3.0, "trans": 4.9, "squares": [(6.0, 3.0)], "memory": False, "standard": False},
     {"name": "TopMetal2", "number": 134, "keepout": 3.0, "trans": 4.9, "squares": [(6.0, 3.0)], "memory": False, "standard": False},
 ]
