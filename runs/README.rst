@@ -153,3 +153,33 @@ decided something is in this folder, named by its run number.
      - 0 router markers; DRC not reached
      - 2.29
      - 0.523
+   * - 14
+     - run 13 again from a clean checkout of a56ec1e
+     - routed, filled GDS with seal ring; whole sign-off run (FAIL: slack row to remove; open: routing, drc, electrical)
+     - +0.034 (sign-off, max RC)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 router markers; 1 DRC marker (M3Fil.h)
+     - 2.29
+     - 0.523
+   * - 15
+     - RTL of fe8cb70, flow of ea56a1a (repair after routing in rounds); ``make signoff`` from a clean checkout
+     - routed, filled GDS with seal ring; sign-off stopped after its DRC (1 marker, M3Fil.h)
+     - +0.034 (sign-off, max RC)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 router markers; 1 DRC marker (M3Fil.h)
+     - 2.29
+     - 0.523
+   * - 16
+     - run 15's routed chip, fill of 989017d; ``make signoff`` in run 15's clone
+     - routed, filled GDS with seal ring; whole sign-off run, SIGNOFF OPEN (only the tool row for routing)
+     - +0.034 (sign-off, max RC)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 2.29
+     - 0.523

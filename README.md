@@ -11,52 +11,51 @@ clock. The chip is one flat level, `jinhua_corr`, in a 72-site pad ring.
 
 ![routed chip](doc/images/jinhua_corr_route.png)
 
-The routed chip of run 12, a `make signoff` from a clean checkout (RTL of
-commit fe8cb70, flow of commit aab406e, fill of commit 07d0d78), drawn from
-the finished GDS by `make picture` with the signal metals and TopMetal2 only:
-the core of 2,293.44 x 997.92 um sits on the south margin of a 3,034 x
-2,170 um pad-limited die inside the seal ring. The empty northeast corner of
-the core is the notch. From the south edge up, the bank rows B0/B1, B2/B3 and
-B6/B7 lie flush with the east edge under the notch, H0 and H1 face each other
-in the west arm, and B4/B5 sit on the north edge of the west arm.
+The routed chip of run 16 (the routed database of run 15, a `make signoff`
+from a clean checkout of commit ea56a1a, with the fill of commit 989017d),
+drawn from the finished GDS by `scripts/gds_png.py` (`make picture`) with the signal metals and
+TopMetal2 only: the core of 2,293.44 x 997.92 um sits on the south margin of
+a 3,034 x 2,170 um pad-limited die inside the seal ring. The empty northeast
+corner of the core is the notch. From the south edge up, the bank rows B0/B1,
+B2/B3 and B6/B7 lie flush with the east edge under the notch, H0 and H1 face
+each other in the west arm, and B4/B5 sit on the north edge of the west arm.
 
 ## Targets and results
 
 Figures come from the runs of the runs table in `runs/`, most of them from
-run 12, a `make signoff` from a clean checkout to a routed, filled GDS with
-its seal ring and the whole sign-off run in both modes at every corner
-(`SIGNOFF FAIL`: 25 checks passed; open: slack, electrical, drc and the tool
-row for routing; its figures are in `runs/signoff.csv`). Run 13 turned on the
-repair after routing; its sign-off run was cut off by the end of the session
-that ran it, after the timing reports, which read setup +0.034 ns at the slow
-corner and one SRAM input pin over its slew limit. The design is not signed
-off; each open item is in `signoff/pending`.
+run 16: the whole sign-off run in both modes at every corner on the routed,
+filled GDS with its seal ring, which ended with `SIGNOFF OPEN` (28 checks
+passed; open: routing, whose one failing item has a `tool:` row in
+`signoff/pending`). The design is therefore not signed off: only
+`SIGNOFF PASS` is, and the remaining item is the command's count of the bond
+pads' TopMetal2 as signal wiring (see Status). Its figures are in
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Source (commit, run) |
 |---|---|---|---|
-| Core clock, setup | 7.352 ns, 0.22 ns uncertainty, 5 % OCV, extracted | run 13: slow corner +0.034 ns, met in every mode and corner (sign-off's timing reports; the run had no verdict). Run 12: -0.228 ns on 28 of 8,095 endpoints; run 11: -2.990 ns on 129 | 5654261 flow, run 13; aab406e flow, run 12 (`signoff`, slack) |
-| Hold, both modes, every corner | not negative | met, worst +0.065 ns at the fast corner (41 of 42 slack items pass, the one miss is the setup above) | run 12 (`signoff`, slack) |
-| Readout against rd_clk at its pin | 5.5 ns setup, 1.5 ns hold, 10 pF | met at every corner (setup +2.637 ns at the slow corner) | run 12 (`signoff`, slack) |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | run 13: one SRAM input pin over its 0.595 ns slew limit (0.617 ns at `u_core.u_coarse.u_h1.u_sram/A_DIN[12]`), no capacitance miss apart from the pads' own pins (sign-off's timing reports). Run 12: 2 slew and 3 capacitance misses; run 11: 74 and 29 | run 13; run 12 (`signoff`, electrical) |
-| Clock tree | fanout 8, clock slew 150 ps at typical | fanout met; clock slew at most 127.5 ps at the typical corner (run 11: 315 ps on three bank 7 registers), port skew within its limits | run 12 (`signoff`, clocks) |
-| Routing | Metal1 to Metal5, no router marker | 0 markers, 0 opens and shorts; signal wiring on Metal2 to Metal5 (the command also counts the pads' bond pad cells, see `signoff/pending`) | run 12 (`signoff`, routing; `make own-checks`) |
-| Antennas | no violation | none | run 12 (`signoff`, antenna) |
-| Static IR drop | 3 % per rail, fed from the supply pads | VDD 0.49 %, VSS 0.82 % at the sustained workload (run 11: 0.38 % and 1.36 %) | run 12 (`signoff`, ir) |
-| LVS | every pin and port on its net | met (26 of 26 items) | run 12 (`signoff`, lvs) |
-| Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 12 (`signoff`, equiv) |
-| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (7 of 7 items) | run 12 (`signoff`, rtl) |
-| Gate-level simulation | every bench run on both netlists, three random starts and all ones | met, 22 of 22 items (the eleven bench runs on both netlists) | run 12 (`signoff`, gatesim) |
-| DRC with fill | the kit's decks, density included | one TopMetal2 space marker (1.3 um against 2.0) where a gap between the fingers of the east VDD pad strap ends above the ring's corner; Metal2 density (worst window 26.2 % on the run 11 layout with the same fill), slits and TopVia2 pass | 07d0d78 fill, run 12 (`signoff --only drc`) |
-| Power | workload power of the final netlist | 84.3 mW at the sustained workload (macros 25.8 mW, clock 24.1 mW, pads 13.0 mW) | run 12 (`signoff`, power) |
-| Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | run 12 (`make own-checks`, bench-cycles) |
-| Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | run 12 (`signoff`, bench) |
-| Scan | two chains, every flop on clk in test mode | 1,885 and 1,885 flops, shifted bit for bit on the final netlist, 386 reset nets held | run 12 (`make own-checks`, scan-sim) |
-| Starting utilization | 52 % of the area left by SRAMs, halos and notch | 52.3 % (57.2 % placed) | run 12 (`make own-checks`) |
-| Pads | the statement of work's counts and sides | 72 sites, 16 pulses in order on the west, 14 core and 10 I/O supplies, 8 empty sites | run 12 (`make own-checks`, pads-check) |
-| Cells | about 31,000, at most 62,000 | 24,902 synthesized (23,007 as sign-off counts them); 32,592 standard cells in the routed chip, without fill cells, 948 diodes, pads and SRAMs | run 12 |
-| Bench | every run passes on the RTL | eleven of eleven runs pass (15 of 15 items), among them `status_copy` | bdf075c, run 12 (`signoff`, bench) |
-| Coverage | 90 % of lines and branches | met (3 of 3 items); 99.58 % lines and 99.53 % branches with the eleven runs by `signoff --only coverage` at bdf075c | bdf075c, run 12 (`signoff`, coverage) |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 and 20 of 20 by `signoff --only mutants` at bdf075c; the two survivors are equivalent at the pins (see Status) | bdf075c (`signoff --only mutants`) |
+| Core clock, setup | 7.352 ns, 0.22 ns uncertainty, 5 % OCV, extracted | met: +0.0335 ns at the slow corner in `func` (`u_core.u_schedule.close_step` to the address of SRAM `u_h1`), met in every mode and corner; run 12 read -0.228 ns, run 11 -2.990 ns | ea56a1a, run 16 (`signoff`, slack) |
+| Hold, both modes, every corner | not negative | met, worst +0.065 ns at the fast corner | run 16 (`signoff`, slack) |
+| Readout against rd_clk at its pin | 5.5 ns setup, 1.5 ns hold, 10 pF | met at every corner (+2.637 ns setup, +2.554 ns hold at the slow corner) | run 16 (`signoff`, slack) |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met (19 of 19 items); run 14, without the repair's later rounds, had one SRAM input at 0.617 ns against 0.595 | ea56a1a, run 16 (`signoff`, electrical) |
+| Clock tree | fanout 8, clock slew 150 ps at typical | met; clock slew at most 127.5 ps at the typical corner, port skew within its limits | run 16 (`signoff`, clocks) |
+| Routing | Metal1 to Metal5, no router marker | 0 markers, 0 opens and shorts; signal wiring on Metal2 to Metal5 (the command also counts the pads' bond pad cells, see Status) | run 16 (`signoff`, routing; `make own-checks`) |
+| Antennas | no violation | none; a stricter copy of the kit's antenna deck, which gives no credit for a diode that only a higher metal joins, found no marker on run 15's GDS | run 16 (`signoff`, antenna); run 15 (probe) |
+| Static IR drop | 3 % per rail, fed from the supply pads | VDD 0.49 %, VSS 0.81 % at the sustained workload | run 16 (`signoff`, ir) |
+| LVS | every pin and port on its net | met (26 of 26 items) | run 16 (`signoff`, lvs) |
+| Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 16 (`signoff`, equiv) |
+| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (7 of 7 items) | run 16 (`signoff`, rtl) |
+| Gate-level simulation | every bench run on both netlists, three random starts and all ones | met, 22 of 22 items (the eleven bench runs on both netlists) | run 16 (`signoff`, gatesim) |
+| DRC with fill | the kit's decks, density included | met: 863 rules with density, no marker (run 14: one Metal3 density window at 25 % before the fill change) | 989017d fill, run 16 (`signoff`, drc) |
+| Power | workload power of the final netlist | 84.3 mW at the sustained workload (macros 25.8 mW, clock 24.1 mW, pads 13.0 mW) | run 16 (`signoff`, power) |
+| Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | run 16 (`make own-checks`, bench-cycles) |
+| Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | run 16 (`signoff`, bench) |
+| Scan | two chains, every flop on clk in test mode | 1,885 and 1,885 flops, shifted bit for bit on the final netlist, 386 reset nets held | run 16 (`make own-checks`, scan-sim) |
+| Starting utilization | 52 % of the area left by SRAMs, halos and notch | 52.3 % (57.2 % placed) | run 16 (`make own-checks`) |
+| Pads | the statement of work's counts and sides | 72 sites, 16 pulses in order on the west, 14 core and 10 I/O supplies, 8 empty sites | run 16 (`make own-checks`, pads-check) |
+| Cells | about 31,000, at most 62,000 | 24,868 synthesized (23,007 as sign-off counts them); 33,551 placed cells in the routed chip as sign-off counts them (fill cells left out) | run 16 (`signoff`, size, placement) |
+| Bench | every run passes on the RTL | eleven of eleven runs pass (15 of 15 items), among them `status_copy` | run 16 (`signoff`, bench) |
+| Coverage | 90 % of lines and branches | met; 99.58 % lines and 99.53 % branches with the eleven runs | run 16 (`signoff`, coverage) |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 and 20 of 20; the two survivors are equivalent at the pins (see Status) | run 16 (`signoff`, mutants) |
 
 ## Status
 
@@ -68,41 +67,46 @@ its tests, the full RTL at 8 cross lags, the self-checking testbench (eleven
 runs, all passing), the constraints for both modes, and the flow to a routed
 GDS with seal ring and fill from a clean checkout: floorplan, grid, scan,
 clock trees within the fanout limit of 8, routing with no overflow and no
-router marker, antenna repair, LVS, static IR drop and power.
+router marker, antenna repair, the repair after routing, timing in every mode
+and corner, slew and capacitance, DRC with density, LVS, static IR drop and
+power.
 
-Run 12 took the setup miss from -2.990 ns on 129 endpoints (run 11) to
--0.228 ns on 28, and the slew and capacitance misses from 103 pins to 5.
-The cause in run 11 was the platform's wire capacitance for Metal5, 0.086
-fF/um where the extraction reads 0.203, so global-route repair never saw the
-long detours over the SRAM rows. `flow/parasitics.tcl` now holds layer values
-fitted to the extraction of run 11 (`scripts/fit_rc.py`). The pad straps are
-drawn as fingers of at most 25 um, the TopVia2 arrays leave the grid's own
-vias alone, and the fill no longer drops the pieces too small for its first
-squares, which lifted the west-arm Metal2 windows over 25 %.
+The last runs took the chip from run 12's verdict (setup -0.228 ns, 5 slew
+and capacitance misses, one DRC marker) to run 16's:
 
-Run 13 turned on the repair after detailed routing
-(`flow/hooks/route_eco.tcl`): the routed chip is extracted in a session of its
-own, each corner reads the SPEF scaled as sign-off scales it, and the global
-router runs incrementally around the repair so that every changed net gets
-new guides before the router takes it again. It took setup at the slow corner
-from -0.464 ns to +0.034 ns and left one SRAM input over its slew limit, on a
-net that the repair's own reroute made; the repair now runs in rounds, each
-ending with an extraction, until no such miss is left (at most three).
+- The repair after detailed routing (`flow/hooks/route_eco.tcl`) extracts the
+  routed chip in a session of its own, reads the SPEF for each corner scaled
+  as sign-off scales it, and runs the global router incrementally around the
+  repair, so that every changed net gets new guides before the router takes
+  it again. It runs in rounds, each ending with an extraction, until no pin
+  but a pad's breaks a limit and slack is not negative: in run 15 the first
+  round took setup from -0.464 ns to +0.034 ns, and the second sized up the
+  driver of an SRAM input that the first round's reroute had left at
+  0.617 ns.
+- The pad straps are drawn whole over the ring's width, which removed run
+  12's TopMetal2 space marker.
+- The fill keeps 0.45 um from the wires on Metal3 to Metal5 and fills beside
+  them with squares of 1.6 and 1 um, which took the worst 800 um Metal3
+  window from 24.97 % to 29.2 %.
 
-Open, each listed in `signoff/pending` with its figure:
+Run 14, a clean checkout of commit a56ec1e on a new machine, repeated run 13
+figure for figure at the same thread count and gave its verdict.
 
-- Slew on one SRAM input pin at the slow corner (run 13: 0.617 ns against
-  0.595 at `u_core.u_coarse.u_h1.u_sram/A_DIN[12]`).
-- Setup at the slow corner missed by 0.228 ns in run 12, the last run with a
-  verdict; run 13's timing reports read +0.034 ns, and the row stays until a
-  run's verdict shows it met.
-- DRC: run 12 had one TopMetal2 space marker where a gap between two fingers
-  of the east VDD pad strap ended above the ring's northeast corner. The
-  straps are now drawn whole over the ring's width; no run since has reached
-  DRC.
-- The routing item counts the pads' bond pad cells as signal wiring above
-  Metal5 (a row whose reason starts with `tool:`); `scripts/check_floorplan.py`
-  checks that no signal wire lies above Metal5 and stands in for it.
+Open, each listed in `signoff/pending`:
+
+- The routing item `top_layer` counts the TopMetal2 of the 40 signal pads'
+  bond pad cells as signal wiring above Metal5. A padded chip's signal ports
+  are its bond pads, so the item cannot pass on this chip; the row's reason
+  starts with `tool:`. `scripts/check_floorplan.py` (in `make own-checks`)
+  stands in for it and finds no signal wire above Metal5. This is the only
+  item between run 16 and `SIGNOFF PASS`.
+
+Known weaknesses, not failing any check:
+
+- Setup margin at the slow corner is 34 ps, on the path from
+  `u_core.u_schedule.close_step` to the address of SRAM `u_h1`.
+- The sign-off DRC does not look inside the kit's pad cells and notes 887
+  markers there, where a bond pad meets its I/O cell.
 - The timing models of `make views` carry no rd_* arcs, since a Liberty model
   cannot relate an output to the forwarded rd_clk (see the integration notes).
 - Two mutants of the first draw survive the bench and are equivalent at the
@@ -111,6 +115,10 @@ Open, each listed in `signoff/pending` with its figure:
   cleared at slot 269 of bin 0, before the first issue bin and while no SRAM
   access depends on it). The run `status_copy` catches the third,
   `u_reset_cfg.stage1` without reset.
+- Run 16 is run 15's clone brought forward to a later fill, so it reran only
+  the GDS and the sign-off; no single `make signoff` from a clean checkout of
+  the present commit has run yet. The flow's stages before the GDS have no
+  input changed since run 15 (`runs/015-repair-rounds-and-fill.rst`).
 
 ## Own checks
 
