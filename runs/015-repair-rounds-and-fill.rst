@@ -193,3 +193,21 @@ Failing checks by class
      - top_layer counts the TopMetal2 of the 40 signal pads' bond pad cells
        as signal wiring above Metal5; ``scripts/check_floorplan.py`` finds no
        signal wire above Metal5 (``make own-checks``, run 16)
+
+Run 17
+------
+
+A clone of the repository at commit 3837e52 (the fill of run 16 and this
+record up to run 16), with an empty build folder, ran
+``make signoff NUM_CORES=14`` without a stop or a change: 114 minutes in all,
+the whole sign-off run included. Every figure of the flow is run 15's (the
+same two rounds of the repair after routing, the same cells changed), and its
+``runs/signoff.csv`` equals run 16's line for line. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN jinhua_corr (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+with the same single open item (``top_layer``, the bond pads' TopMetal2), DRC
+clean (3 of 3 items) and gate-level simulation 22 of 22. ``make own-checks``
+passed every check after it.

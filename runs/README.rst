@@ -183,3 +183,13 @@ decided something is in this folder, named by its run number.
      - 0 router markers; 0 DRC markers
      - 2.29
      - 0.523
+   * - 17
+     - clean checkout of 3837e52, ``make signoff NUM_CORES=14``
+     - routed, filled GDS with seal ring; whole sign-off run, SIGNOFF OPEN (only the tool row for routing)
+     - +0.034 (sign-off, max RC)
+     - 0
+     - +0.065 (sign-off)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 2.29
+     - 0.523

@@ -23,7 +23,8 @@ each other in the west arm, and B4/B5 sit on the north edge of the west arm.
 ## Targets and results
 
 Figures come from the runs of the runs table in `runs/`, most of them from
-run 16: the whole sign-off run in both modes at every corner on the routed,
+run 16, which run 17 repeated from a clean checkout with the same verdict and
+figures: the whole sign-off run in both modes at every corner on the routed,
 filled GDS with its seal ring, which ended with `SIGNOFF OPEN` (28 checks
 passed; open: routing, whose one failing item has a `tool:` row in
 `signoff/pending`). The design is therefore not signed off: only
@@ -90,7 +91,10 @@ and capacitance misses, one DRC marker) to run 16's:
   window from 24.97 % to 29.2 %.
 
 Run 14, a clean checkout of commit a56ec1e on a new machine, repeated run 13
-figure for figure at the same thread count and gave its verdict.
+figure for figure at the same thread count and gave its verdict. Run 17, one
+`make signoff` from a clean checkout of commit 3837e52 (114 minutes at
+`NUM_CORES=14`), repeated run 16: the same verdict, `SIGNOFF OPEN` with only
+the routing tool row, and the same `runs/signoff.csv`.
 
 Open, each listed in `signoff/pending`:
 
@@ -115,10 +119,6 @@ Known weaknesses, not failing any check:
   cleared at slot 269 of bin 0, before the first issue bin and while no SRAM
   access depends on it). The run `status_copy` catches the third,
   `u_reset_cfg.stage1` without reset.
-- Run 16 is run 15's clone brought forward to a later fill, so it reran only
-  the GDS and the sign-off; no single `make signoff` from a clean checkout of
-  the present commit has run yet. The flow's stages before the GDS have no
-  input changed since run 15 (`runs/015-repair-rounds-and-fill.rst`).
 
 ## Own checks
 
