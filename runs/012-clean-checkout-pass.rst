@@ -178,7 +178,7 @@ picture; no input of any stage), and ``make signoff NUM_CORES=10`` was run
 there again. Make found the GDS up to date, so it ran only the whole
 ``signoff run signoff/jinhua_corr.toml -j 10 --record`` and ``make own-checks``
 (132 min, beside a flow run of run 13). A first attempt read ``lock`` as N/A,
-since the clone's folder had no ``../shared`` beside it; it was stopped after
+since the locked limits it compares against were not beside the clone; it was stopped after
 21 minutes and started again once that folder was linked there. Its lines:
 
 .. code-block:: text
