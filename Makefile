@@ -107,10 +107,21 @@ pads-check:
 	@if [ -n "$(PADS_ODB)" ]; then openroad -no_init -python -no_splash -exit scripts/check_pads.py \
 		--odb $(PADS_ODB); else $(PYTHON) scripts/check_pads.py; fi
 
+# bond pad centres for the package and the bonding diagram, from the routed database
+BONDING = $(CURDIR)/build/bonding
+bonding:
+	openroad -threads 1 -no_init -python -no_splash -exit scripts/bonding_plan.py --odb $(FINAL_ODB) --out $(BONDING)
+	klayout -zz -r scripts/bonding_diagram.py -rd plan=$(BONDING)/bonding_plan.csv \
+		-rd png=doc/images/jinhua_corr_bonding.png
+
 # reads BENCH_LOG when given, else runs the workload
 BENCH_LOG ?=
 bench-cycles:
 	@$(PYTHON) scripts/bench_cycles.py --out $(CHECKS)/bench $(if $(BENCH_LOG),--log $(BENCH_LOG))
+
+# the kit's DRC with recommended rules on its own I/O cells, each with a bond pad placed as in the ring
+pad-cell-drc:
+	$(PYTHON) scripts/pad_cell_drc.py --out $(CURDIR)/build/pad_cell_drc
 
 # timing in the flow's and the functional constraints, the worst paths and a picture of the placement
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -135,17 +146,37 @@ SIGNOFF_OUT ?= build/signoff/jinhua_corr
 SIGNOFF_FLAGS ?= --record
 signoff: gds
 	signoff run signoff/jinhua_corr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
-		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+		$(MAKE) --no-print-directory own-checks || status=1; \
+		$(MAKE) --no-print-directory top-layer-listing || status=1; exit $$status
 
-# hand-off views, timed in the functional mode so that the rd_* arcs stay in the models
+# the routing item top_layer against the signal pads' bond pads, from the whole run's report
+top-layer-listing: bonding
+	@$(PYTHON) scripts/check_top_layer_listing.py --report $(SIGNOFF_OUT)/report.json \
+		--bonding $(BONDING)/bonding_plan.csv
+
+# hand-off views of the final database: the abstract, the netlists and the extraction in one
+# session, then each corner's model and readout delays in sessions of their own
 VIEWS = $(CURDIR)/build/views
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES = jinhua_corr.gds jinhua_corr.lef jinhua_corr.v jinhua_corr_pg.v func.sdc shift.sdc readout_timing.rst \
+	$(foreach corner,$(VIEW_CORNERS),jinhua_corr_$(corner).lib jinhua_corr_$(corner).spef)
+VIEW_SDC = $(CURDIR)/flow/constraints/func.sdc
+# the source of the figures in doc/readout_timing.rst
+VIEWS_SOURCE ?= the routed database of commit $(shell git rev-parse --short HEAD)
 views: gds
-	for corner in slow typ fast; do VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/flow/constraints/func.sdc \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
+	rm -rf $(VIEWS) $(REPORTS)/readout_*.tsv
 	mkdir -p $(VIEWS)
-	cp $(GDS_FINISHED) $(RESULTS)/jinhua_corr.lef $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
-	cp $(foreach corner,slow typ fast,$(RESULTS)/jinhua_corr_$(corner).lib) $(VIEWS)/
-	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
+	VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views
+	for corner in $(VIEW_CORNERS); do \
+		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/scripts/write_model.tcl RUN_LOG_NAME_STEM=views_model_$$corner || exit 1; \
+		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) READOUT_TSV=$(REPORTS)/readout_$$corner.tsv $(ORFS) run \
+			RUN_SCRIPT=$(CURDIR)/scripts/readout_timing.tcl RUN_LOG_NAME_STEM=views_readout_$$corner || exit 1; \
+	done
+	$(PYTHON) scripts/readout_timing.py --source "$(VIEWS_SOURCE)" --out doc/readout_timing.rst \
+		$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/readout_$(corner).tsv)
+	cp $(GDS_FINISHED) doc/readout_timing.rst flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
+	$(PYTHON) scripts/write_manifest.py --views $(VIEWS) --database $(FINAL_ODB) $(VIEW_FILES)
 
 # the picture of the finished chip in the README
 picture: gds
