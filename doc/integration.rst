@@ -54,16 +54,82 @@ drop limit of 3 % per rail covers the die from its pads inward, at the
 activity of the sustained workload. The drop in the package and on the board
 comes on top of it.
 
+The power is that of the final netlist at the typical corner (1.2 V, 25 C)
+with the activity of the testbench's sustained workload. The drop is static,
+with the seven VDD and seven VSS pads held at ideal supplies.
+
+.. list-table:: Power and static drop at the sustained workload, run 17 (commit 3837e52)
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Total power
+     - 84.3 mW
+   * - SRAMs
+     - 25.8 mW
+   * - Clock network
+     - 24.1 mW
+   * - Registers
+     - 18.9 mW
+   * - Combinational logic
+     - 2.5 mW
+   * - Pad cells
+     - 13.0 mW
+   * - Leakage, included above
+     - 0.009 mW
+   * - Worst static drop on VDD
+     - 5.84 mV (0.49 %), at a clock buffer at (1,212, 919) um
+   * - Worst static drop on VSS
+     - 9.72 mV (0.81 %), in lane 7 at (2,267, 967) um, just below the notch
+
+Run 16 gave the same figures. The SRAM power rests on the kit's typical SRAM
+models. The activity comes from a simulation without cell delays, so glitch
+power is left out. The drop analysis leaves out the pads' own current and
+does not cover IOVDD and IOVSS.
+
 Bonding plan
 ------------
 
-The pad list, ``flow/pads/pads.csv``, is the bonding plan. For each of the 72
-sites it gives the side, the site number, the pad instance and cell, the net
-and the package lead. The floorplan script places the pads from the same
-file. Leads are numbered counterclockwise from lead 1 at the north end of the
-west side. The eight empty sites beside the notch hold I/O fillers and no bond
-pad. Their leads stay unconnected, and the sites are kept for the analog
-block of a later revision.
+The pad list, ``flow/pads/pads.csv``, assigns each of the 72 sites a side, a
+site number, a pad instance and cell, a net and a package lead, and the
+floorplan script places the pads from it. Sites are numbered along each side
+from the die origin, so from the south on the west and east sides and from
+the west on the south and north sides.
+
+Leads are numbered counterclockwise in the top view, from lead 1 at the north
+end of the west side. Leads 1 to 18 run south along the west side, 19 to 36
+east along the south side, 37 to 54 north along the east side and 55 to 72
+west along the north side.
+
+Every pad carries one 70 x 70 um bond pad (``bondpad_70x70``) on its outer
+edge, centred on the pad and 105 um inside the die edge. The bond pad pitch
+is 85 um on the west and east sides and 133 um on the south and north sides.
+The eight empty sites beside the notch (leads 45 to 48 and 57 to 60) hold I/O
+fillers and no bond pad. Their leads stay unconnected, and the sites are kept
+for the analog block of a later revision.
+
+The bonding plan below gives the bond pad centre of every lead in um from the
+die origin, the lower left corner of the 3,034 x 2,170 um die. ``make
+bonding`` writes it from the routed database (``FINAL_ODB``), together with
+the same rows as ``build/bonding/bonding_plan.csv`` for the package drawing,
+and draws the diagram. The net of a signal pad is the net on its ``pad`` pin,
+and the net of a supply pad is the supply whose pin reaches the bond pad (for
+example ``vdd`` of ``sg13g2_IOPadVdd``). An empty site is given with the
+centre that a bond pad would have there. The command fails and writes
+nothing when a listed pad is missing, sits at another site or is on another
+net than the pad list gives, when a pad has no bond pad touching its outer
+edge, or when the database holds a pad or bond pad that the list does not
+name. The table and the diagram were written from the routed database of
+run 17 (commit 3837e52).
+
+.. include:: bonding_table.rst
+
+.. image:: images/jinhua_corr_bonding.png
+   :alt: Bond pads of the 72 sites with their leads and nets, top view
+
+The plan covers the die alone. The lead frame, the paddle, and the lengths
+and angles of the bond wires are not modelled, and they must be checked on
+the package drawing.
 
 Clocks
 ------
@@ -77,14 +143,29 @@ output, CLK divided by two, sent with the data that it clocks.
 Configuration ring
 ------------------
 
-The chips of a module share ``ring_clk`` and ``ring_load``. Their rings form
-one chain from the host's data output through each chip's ``ring_din`` and
-``ring_dout`` back to the host. An access to N chips is 32N shift edges
-followed by one edge with ``ring_load`` high. The host sends the word of the
-last chip in the chain first, bit 0 first, and receives the status words in
-the same order while it shifts in the next access. Because a chip's word
-takes 32 edges to shift, a host that shifts a full access between loads is
-never refused for a pending update.
+The rings of the chips in a module form one chain from the host's data
+output back to its data input.
+
+.. list-table:: Ring pins in a module
+   :header-rows: 1
+
+   * - Pin
+     - Connection
+   * - ``ring_clk``
+     - from the host, shared by every chip
+   * - ``ring_load``
+     - from the host, shared by every chip
+   * - ``ring_din``
+     - the host's data output on the first chip, the previous chip's
+       ``ring_dout`` on every other chip
+   * - ``ring_dout``
+     - the next chip's ``ring_din``, or the host's data input on the last
+       chip
+
+The order of the words in an access to the chain is given in the interface,
+section Configuration ring. Because a chip's word takes 32 edges to shift, a
+host that shifts a full access between loads is never refused for a pending
+update.
 
 Between two chips, let d be the delay of the trace from ``ring_dout`` to the
 next ``ring_din``, and s the time by which ``ring_clk`` reaches the receiving
@@ -111,19 +192,64 @@ Reset sequence
 
 A ring word with ``core_reset`` set restarts the datapath and keeps the
 configuration. It also ends any integration without a frame and cuts off a
-record in progress.
+record in progress. After such a word:
+
+#. The receiver drops the partial record and waits for the next marker
+   byte. ``rd_clk`` stays low until the datapath leaves reset, 18 CLK
+   cycles after the reset asserts (specification, section Latencies at the
+   pins).
+#. The host shifts a further access. Loads are refused until the word's
+   acknowledge has crossed back, and a step of ``applied`` in a later
+   status word shows that the reset has ended. A configuration word shifted
+   in before that is refused and must be sent again.
+#. The bin number and the snapshot sequence count from 0 again. GATE held
+   high through the reset starts a new integration with bin 1 as its first
+   data bin. A host that wants the next integration to start later holds
+   GATE low through the reset.
 
 Readout receiver
 ----------------
 
 The receiver samples ``rd_data``, ``rd_valid`` and ``rd_frame`` at the
-rising edge of ``rd_clk``. The readout budget of the interface holds at the
-chip's pins, so ``rd_clk`` and the ten signals that it clocks are routed as
-one group of equal length, and no pin may see more than the load in the
-interface's port table. The chip has no flow control, so the receiver must
-take a byte at every rising edge at which ``rd_valid`` is high. ``rd_clk``
-stops low during a core reset, and a receiver clocked by it must not depend
-on a continuous clock.
+rising edge of ``rd_clk``. The chip has no flow control, so the receiver
+must take a byte at every rising edge at which ``rd_valid`` is high.
+``rd_clk`` stops low during a core reset, and a receiver clocked by it must
+not depend on a continuous clock.
+
+The readout budget of the interface holds at the chip's pins, so ``rd_clk``
+and the ten signals that it clocks are routed as one group of equal length.
+Sign-off times ``rd_clk`` as a generated clock on its own pin and each data
+pin against it at that pin, with 10 pF on every pin as the interface's
+section Timing at the pins gives, and no pin may see more on the board. The
+margins below are the slack of those checks. The receiver sees at least the
+interface's setup and hold plus the margin, and the clock uncertainty of
+0.22 ns for setup and 0.05 ns for hold comes on top.
+
+.. list-table:: Readout at the pins in ``func``, run 17 (commit 3837e52)
+   :header-rows: 1
+
+   * - Corner
+     - Setup margin
+     - Hold margin
+     - Setup seen, at least
+     - Hold seen, at least
+   * - slow
+     - +2.637 ns (``rd_data[7]``)
+     - +2.554 ns (``rd_data[5]``)
+     - 8.14 ns
+     - 4.05 ns
+   * - typical
+     - +2.315 ns (``rd_frame``)
+     - +3.536 ns (``rd_data[5]``)
+     - 7.82 ns
+     - 5.04 ns
+   * - fast
+     - +2.135 ns (``rd_frame``)
+     - +4.117 ns (``rd_data[5]``)
+     - 7.64 ns
+     - 5.62 ns
+
+Run 16 gave the same figures.
 
 Test mode and scan
 ------------------
@@ -167,13 +293,177 @@ a frame about 2.4 hours after the core reset. Chips that share CLK, RST_N
 and GATE count their bins alike to within one CLK cycle, so their frames
 cover the same bins.
 
+Notch and empty sites
+---------------------
+
+The northeast corner of the core is reserved for the bias and quench-monitor
+block of a later revision (specification, section Floorplan). In die
+coordinates it runs from (1,860.96, 967.68) to (2,663.52, 1,368.36) um, so it
+is 802.56 um wide and 400.68 um high. It holds none of the chip's cells,
+signal wires or supply straps. The flow covers it with a placement blockage
+and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
+and the routed database of run 17 (commit 3837e52) has no instance, signal
+wire or supply shape in it. Metal fill is drawn over it as over the rest of
+the die.
+
+.. list-table:: Empty pad sites beside the notch
+   :header-rows: 1
+
+   * - Side
+     - Sites
+     - Span of the sites
+     - Span of the notch
+   * - East
+     - 9 to 12
+     - y = 1,002 to 1,337 um
+     - y = 967.68 to 1,368.36 um
+   * - North
+     - 13 to 16
+     - x = 1,942 to 2,421 um
+     - x = 1,860.96 to 2,663.52 um
+
+Between the notch and these sites no signal wire runs. The core supply ring
+(TopMetal1 and TopMetal2, 10 um wide) passes 4.5 to 26.5 um outside the
+notch's north and east edges, and the straps from the supply pads cross the
+band between the core and the north pads on TopMetal1 and TopMetal2. The
+band holds no cells (specification, section Size and margins).
+
+Known weaknesses
+----------------
+
+None of these fails a check. The chip is not signed off. Run 17 ended with
+``SIGNOFF OPEN``, because the sign-off item that limits signal wiring to
+Metal5 counts the TopMetal2 of the signal pads' bond pads, and the
+project's own floorplan check stands in for it.
+
+.. list-table:: Known weaknesses, run 17 (commit 3837e52)
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Weakness
+     - Figure
+     - Consequence
+   * - Setup at the slow corner, from ``u_core.u_schedule.close_step`` to
+       ``A_ADDR[3]`` of the history SRAM H1
+     - +0.0335 ns
+     - The figure rests on the address setup time of the kit's slow SRAM
+       model.
+   * - Hold at the SRAM inputs at the fast corner, timed with the kit's
+       -55 C SRAM model
+     - specification, section Clocks
+     - The slack rests on a model 15 C colder than the corner, since the
+       kit has no -40 C SRAM model.
+   * - The sign-off DRC treats the kit's pad cells as black boxes
+     - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
+       Pad.fR_TM2), noted and not counted
+     - They lie inside the kit's pad cells, where a bond pad meets its I/O
+       cell, and the rule is a recommendation of the kit.
+   * - Output pads timed into 10 pF
+     - above the Liberty ``max_capacitance`` of the pad cells, 2.10 pF
+       (sg13g2_IOPadOut16mA) and 2.63 pF (sg13g2_IOPadOut30mA) at the slow
+       corner
+     - Sign-off holds these pins to the range of the pads' delay tables
+       instead.
+   * - Readout outputs in the hand-off timing models
+     - no arcs for ``rd_data``, ``rd_valid`` and ``rd_frame``
+     - Their timing comes from the interface and the margins under Readout
+       receiver (section Hand-off views).
+   * - Mutants that survive the testbench
+     - 2 of 30, both equivalent at the pins
+     - ``test_mode`` stuck at 0 at the B input of ``u_core.u_scan_out_gate0``,
+       whose A input is tied low until the flow stitches the chain, and
+       ``u_core.u_schedule.hist_lag`` without reset, which is cleared at slot
+       269 of bin 0, before the first issue bin and while no SRAM access
+       depends on it.
+
 Hand-off views
 --------------
 
-``make views`` writes the chip's GDS, an abstract LEF, the final netlist and
-its SPEF, the constraints of both modes, and a Liberty timing model for each
-corner, timed in the functional mode. The readout outputs are timed against
-``rd_clk``, which the chip forwards from its own divided clock. A Liberty
-model of the chip cannot relate an output to a clock that leaves on another
-output, so the models carry no arcs for ``rd_data``, ``rd_valid`` and
-``rd_frame``, and the interface gives their timing at the pins.
+``make views`` writes the hand-off views of the routed chip into
+``build/views``, all from the final database of the flow. One openroad
+session writes the abstract, both netlists and the extraction. Each corner's
+Liberty model and its readout delays are then written in sessions of their
+own, because with several corners loaded in one session the model of the
+fast corner takes the slow corner's delays. The corners are those of
+sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+At the fast corner the SRAMs have their fast model at -55 C, as in the flow
+and in sign-off. On run 17's database the whole target took about three
+minutes with ``NUM_CORES=4``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``jinhua_corr.gds``
+     - the ``gds`` target: the streamed chip with seal ring and fill
+   * - Abstract
+     - ``jinhua_corr.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Netlist
+     - ``jinhua_corr.v``
+     - ``write_verilog`` without supply pins, bond pads, pad fillers and
+       corners
+   * - Netlist with supplies
+     - ``jinhua_corr_pg.v``
+     - ``write_verilog -include_pwr_gnd`` without bond pads
+   * - Timing models
+     - ``jinhua_corr_CORNER.lib``
+     - ``write_timing_model`` in the functional mode, with propagated clocks
+       and the corner's SPEF
+   * - Parasitics
+     - ``jinhua_corr_CORNER.spef``
+     - one extraction with the flow's extraction rules, in three copies
+   * - Constraints
+     - ``func.sdc``, ``shift.sdc``
+     - copies of the constraints of both modes
+   * - Readout delays
+     - ``readout_timing.rst``
+     - a copy of the Jinhua-CORR readout clock-to-pad delays
+   * - Manifest
+     - ``MANIFEST``
+     - size and SHA-256 of every view, the commit of the checkout with a
+       note of uncommitted changes, and the database with its SHA-256
+
+``make views`` fails when any view is missing or empty.
+
+The abstract gives the 40 signal pins and the four supplies on TopMetal2.
+A signal pin is its bond pad. VDD and VSS also include the TopMetal2 straps
+of the core grid. Every layer from Metal1 to TopMetal2 is one obstruction
+over the die inside the seal ring, so the abstract shows neither the SRAMs
+nor the pad cells or their spacing rules.
+
+The netlist without supply pins holds the same cells as the netlists that
+the scan simulation reads, and is the one to simulate. Pad fillers, corners
+and bond pads have no function, and the bond pads have no model. The netlist
+with supply pins keeps the pad fillers and corners, because they carry the
+pad ring's supplies, and leaves out only the bond pads. Both netlists list
+the standard-cell fill and the antenna diodes, which have models in the kit.
+
+Sign-off reads one extraction at every corner, with the capacitance unit of
+the SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one. The
+views do the same: the typical SPEF is the extraction as written, and the
+slow and fast copies differ from it only in their ``*C_UNIT`` line. The
+extraction of run 17's database matched the one of its sign-off run line for
+line, the date aside.
+
+The timing models carry setup and hold arcs of the inputs against ``clk``
+and ``ring_clk``, the latency of both clock trees as clock tree path arcs,
+and the clock-to-output arc of ``ring_dout``. The pulse inputs, GATE and
+RST_N have setup arcs only, since the constraints take their hold checks
+off. Output delays are tables over the load, and the output pins show no
+capacitance of their own. The models contain no power data and no supply
+pins, and the shift mode has no model.
+
+The readout pins have no arcs in the models. The model writer takes a
+clock-to-output arc only from a clock whose source is a port of the model,
+and the readout registers are clocked by ``rd_div``, which is created on the
+divider's buffer inside the chip. The model session also deletes the
+generated clock ``rd_clk``, which would otherwise give ``rd_clk`` an arc
+related to itself. Instead, ``make views`` times the routed chip at each
+corner and writes the delay from CLK to ``rd_clk`` and to each data pin
+into the Jinhua-CORR readout clock-to-pad delays. That document names the
+database that its figures come from (``VIEWS_SOURCE``, by default the
+checkout's commit), and it is committed after each run that changes them.

@@ -572,12 +572,15 @@ at the elbow, between H0, H1 and B5. From there it reaches lanes 4 and 5 to the
 north, lanes 6 and 7 across H0, and lanes 0 to 3 through channel S. Lanes 1
 and 3 are the farthest, about 2 mm of wire from the hub.
 
-The core height follows the 52 % utilization rule, and the pad ring alone
-sets the die height (18 sites of 80 um a side), so the core does not fill
-the ring. It sits on the ring's south margin, toward the readout pads and the
-clock, reset, GATE and ring pads, which carry the timed signals. The
-floorplan script derives both outlines from the synthesized
-netlist, and the Size and margins section gives the figures.
+The die is pad-limited in height only. The 18 sites of the west and east
+sides, at their least pitch, set the die height, while the die width
+follows the core width that B4 and B5 set. The core height follows the
+52 % utilization rule and is less than the ring leaves, so the core does
+not fill the ring. It sits on the ring's south margin, toward the readout
+pads and the clock, reset, GATE and ring pads, which carry the timed
+signals, and the band between the core and the north pads holds no cells.
+The floorplan script derives both outlines from the synthesized netlist,
+and the Size and margins section gives the figures.
 
 The pulse inputs take the west edge, between two supply pads and in the
 order of the previous part, because its sensor board is reused. The readout
@@ -682,6 +685,74 @@ dont_touch.
 The paths of the first four rows are asynchronous. Each is bounded to 7.0 ns
 and is not checked for hold.
 
+SRAM models by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit characterizes its SRAMs at three points only, and its fast point is
+colder than the chip's fast corner. At that corner the SRAMs are therefore
+timed with the -55 C model, while the standard cells and pad cells use
+their -40 C models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells and pads
+     - SRAM model, both macros
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - ``<macro>_slow_1p08V_125C.lib``, 1.08 V, 125 C
+   * - ``typ_1p20V_25C``
+     - 1.2 V, 25 C
+     - ``<macro>_typ_1p20V_25C.lib``, 1.2 V, 25 C
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - ``<macro>_fast_1p32V_m55C.lib``, 1.32 V, -55 C
+
+The flow takes these files from the kit's ``sg13g2_sram/lib`` folder through
+``ADDITIONAL_SLOW_LIBS``, ``ADDITIONAL_TYP_LIBS`` and
+``ADDITIONAL_FAST_LIBS``, which the platform appends to its
+``SLOW_LIB_FILES``, ``TYP_LIB_FILES`` and ``FAST_LIB_FILES``. Sign-off
+chooses the models by corner itself. In run 17 its timing scripts read the
+same characterizations, the 2P model from the kit's folder and the 1P model
+from the platform's copy of it, which differs only in the notation of one
+``max_capacitance`` value.
+
+At 1.32 V a colder SRAM is faster, so the -55 C model gives an earlier
+clock-to-output than the SRAMs have at -40 C. On paths launched at the SRAM
+outputs the data then arrives early, which is the pessimistic side for hold.
+These paths end at the read data registers beside the SRAM pins.
+
+On paths captured at the SRAM inputs the model's hold requirement counts.
+The kit's three models change voltage and temperature together, so their
+tables do not show which way the requirement moves from -55 C to -40 C.
+They show it falling from the slow model to the fast one. At the slews of
+the worst path below, ``B_DIN`` needs 0.992 ns in the slow model, 0.456 ns in
+the typical and 0.348 ns in the fast. If the whole step from the fast model
+to the typical one were linear in temperature, the 15 C between -55 C and
+-40 C would add about 20 ps to the requirement, which the slack covers.
+This is an estimate. No timing run with a -40 C SRAM model exists, since
+the kit has none.
+
+.. list-table:: Hold slack at the fast corner in ``func``, run 17 (commit 3837e52)
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack
+     - Path
+   * - All
+     - +0.0648 ns
+     - ``e4_sum[0]`` of lane 4 to ``B_DIN[0]`` of bank B4
+   * - Ending at an SRAM input
+     - +0.0648 ns
+     - the same path
+   * - Starting at an SRAM output
+     - +1.124 ns
+     - ``A_DOUT[29]`` of bank B7 to its read data register
+
+Run 16 gave the same figures. The SRAM paths' slack rests on the kit's SRAM
+models.
+
 Size and margins
 ----------------
 
@@ -758,8 +829,23 @@ Core height and die
    the 598.75 um that 60 % of the height leaves. The notch channel comes out
    at 40.08 um.
 
-   The pad ring sets the die. 18 sites at an 85 um pitch need 1,530 um
-   between the corner cells, and with 140 um of bond pad and seal ring and
-   a 180 um corner cell at each end a die side is at least 2,170 um. The
-   die is 3,034 x 2,170 um, with the core 370 um inside the west, east and
-   south die edges.
+   The pad ring sets the die height. A site takes an 80 um pad cell and at
+   least 5 um of filler, so 18 sites at the 85 um pitch need 1,530 um
+   between the corner cells. With a 180 um corner cell and 140 um of bond
+   pad and seal ring at each end, a side is at least 2,170 um, and the west
+   and east sides fill that height exactly. The width follows the core
+   instead. The I/O cells end 140 + 180 = 320 um inside the die edge and the
+   core keeps 50 um from them, so 2,293.44 um of core and 370 um on each
+   side give 3,034 um after rounding up. The south and north sides then
+   have a pitch of 133 um. The die is 3,034 x 2,170 um, with the core 370 um
+   inside the west, east and south die edges.
+
+Band above the core
+   The core's north edge is at y = 1,368.36 um and the inner edge of the
+   north pad cells at y = 2,170 - 320 = 1,850 um. Between them a band
+   481.64 um high spans the ring's whole inner width of 3,034 - 640 =
+   2,394 um. The band's 1.153 mm^2 is 31 % of the 2,394 x 1,530 um
+   (3.663 mm^2) inside the pad ring. It holds no cells, and carries only
+   the nets of the north test pads and the upper pulse pads, the core
+   supply ring and the straps from the north supply pads. The pad cells of
+   run 17 (commit 3837e52) have exactly these inner edges.
