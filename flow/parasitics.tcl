@@ -3,9 +3,23 @@
 # 13.0 %) and 861 clock nets, in kOhm and pF per um; the platform's values
 # stand for Metal1, the vias and the top metals
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer Metal2 -resistance 2.59556E-03 -capacitance 1.51755E-04
-set_layer_rc -layer Metal3 -resistance 1.04368E-03 -capacitance 2.00894E-04
-set_layer_rc -layer Metal4 -resistance 9.54883E-04 -capacitance 1.92642E-04
-set_layer_rc -layer Metal5 -resistance 6.13554E-04 -capacitance 2.03080E-04
-set_wire_rc -signal -resistance 1.28300E-03 -capacitance 1.91384E-04
-set_wire_rc -clock -resistance 1.39991E-03 -capacitance 1.78293E-04
+
+# sign-off scales the extracted capacitance by 1.12 at the slow corner and by 0.88 at the
+# fast one, and the estimates of each corner are scaled alike. a session of one corner
+# takes the scale of TIMING_CORNER, slow when it is not set.
+set rc_scales {slow 1.12 typ 1.0 fast 0.88}
+foreach rc_scene [sta::scenes] {
+  set rc_option [list -corner $rc_scene]
+  set rc_corner $rc_scene
+  if {$rc_scene eq "default"} {
+    set rc_option {}
+    set rc_corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "slow"}]
+  }
+  set rc_scale [dict get $rc_scales $rc_corner]
+  set_layer_rc {*}$rc_option -layer Metal2 -resistance 2.59556E-03 -capacitance [expr {1.51755E-04 * $rc_scale}]
+  set_layer_rc {*}$rc_option -layer Metal3 -resistance 1.04368E-03 -capacitance [expr {2.00894E-04 * $rc_scale}]
+  set_layer_rc {*}$rc_option -layer Metal4 -resistance 9.54883E-04 -capacitance [expr {1.92642E-04 * $rc_scale}]
+  set_layer_rc {*}$rc_option -layer Metal5 -resistance 6.13554E-04 -capacitance [expr {2.03080E-04 * $rc_scale}]
+  set_wire_rc {*}$rc_option -signal -resistance 1.28300E-03 -capacitance [expr {1.91384E-04 * $rc_scale}]
+  set_wire_rc {*}$rc_option -clock -resistance 1.39991E-03 -capacitance [expr {1.78293E-04 * $rc_scale}]
+}

@@ -72,11 +72,28 @@ def main():
         f"# {100 * error:.1f} %) and {clocks} clock nets, in kOhm and pF per um; the platform's values",
         "# stand for Metal1, the vias and the top metals",
         "source $::env(PLATFORM_DIR)/setRC.tcl",
+        "",
+        "# sign-off scales the extracted capacitance by 1.12 at the slow corner and by 0.88 at the",
+        "# fast one, and the estimates of each corner are scaled alike. a session of one corner",
+        "# takes the scale of TIMING_CORNER, slow when it is not set.",
+        "set rc_scales {slow 1.12 typ 1.0 fast 0.88}",
+        "foreach rc_scene [sta::scenes] {",
+        "  set rc_option [list -corner $rc_scene]",
+        "  set rc_corner $rc_scene",
+        "  if {$rc_scene eq \"default\"} {",
+        "    set rc_option {}",
+        "    set rc_corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : \"slow\"}]",
+        "  }",
+        "  set rc_scale [dict get $rc_scales $rc_corner]",
     ]
     for layer in ROUTING:
-        lines.append(f"set_layer_rc -layer {layer} -resistance {layer_r[layer]:.5E} -capacitance {layer_c[layer]:.5E}")
-    lines.append(f"set_wire_rc -signal -resistance {signal_r:.5E} -capacitance {signal_c:.5E}")
-    lines.append(f"set_wire_rc -clock -resistance {clock_r:.5E} -capacitance {clock_c:.5E}")
+        lines.append(f"  set_layer_rc {{*}}$rc_option -layer {layer} -resistance {layer_r[layer]:.5E} "
+                     f"-capacitance [expr {{{layer_c[layer]:.5E} * $rc_scale}}]")
+    lines.append(f"  set_wire_rc {{*}}$rc_option -signal -resistance {signal_r:.5E} "
+                 f"-capacitance [expr {{{signal_c:.5E} * $rc_scale}}]")
+    lines.append(f"  set_wire_rc {{*}}$rc_option -clock -resistance {clock_r:.5E} "
+                 f"-capacitance [expr {{{clock_c:.5E} * $rc_scale}}]")
+    lines.append("}")
     with open(output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 

@@ -60,6 +60,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks ring_clk]
 # is repaired. Their board budget against ring_clk leaves over 50 ns and is left to sign-off.
 set_input_delay -clock clk -min 0.0 [get_ports {ring_din ring_load}]
 set_input_delay -clock clk -max $io_budget [get_ports {ring_din ring_load}]
+
+# clk captures the ring inputs only in shift, where the tester clock is 50 ns and its 40 %
+# budget leaves 30 ns. timed at 136 MHz, the four delay cells that hold repair adds for
+# shift broke a setup check that no sign-off mode makes (-0.464 ns after routing, run 17).
+set_max_delay [expr {50.0 - 0.4 * 50.0 + $io_budget}] -from [get_ports {ring_din ring_load}] -to [get_clocks clk]
 set_output_delay -clock ring_clk -min -2.0 [get_ports ring_dout]
 set_output_delay -clock ring_clk -max 88.0 [get_ports ring_dout]
 
