@@ -46,8 +46,9 @@ proc eco_extract {name} {
 # detour breaks a limit can stay (after run 12's repair: one SRAM input over its
 # slew limit, three outputs over their capacitance limit). each such pin is taken
 # from the timer's own report: a standard cell that drives it is sized up, and an
-# SRAM output, which has no larger size, gets a buffer beside it. pad pins face
-# the board and are left alone.
+# SRAM output or a cell with no larger size gets a buffer beside it (in run 19
+# three o21ai_1 drivers of SRAM data inputs stayed over their slew limit). pad
+# pins face the board and are left alone.
 proc eco_limit_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -78,6 +79,9 @@ proc eco_next_size {master} {
 
 set ::eco_buffers 0
 proc eco_limits {} {
+  # the timer keeps the extracted load of a buffered net until the next extraction,
+  # so a buffered driver and its new buffer are not taken again in this call
+  set buffered_drivers [dict create]
   for {set round 0} {$round < 3} {incr round} {
     set pins [eco_limit_pins]
     if {[llength $pins] == 0} {
@@ -92,12 +96,20 @@ proc eco_limits {} {
       }
       set cell [get_cells -of_objects $driver]
       set cell_name [get_full_name $cell]
+      if {[dict exists $buffered_drivers $cell_name]} {
+        continue
+      }
       set master [[sta::sta_to_db_inst $cell] getMaster]
-      if {[$master isBlock]} {
+      set db_net [[sta::sta_to_db_pin $driver] getNet]
+      if {[$master isPad] || [$db_net getSigType] eq "CLOCK"} {
+        utl::warn FLW 88 "$name: driven by $cell_name ([$master getName]) on a pad or clock net, left alone"
+        continue
+      }
+      set size [expr {[$master isBlock] ? {} : [eco_next_size $master]}]
+      if {$size eq {}} {
         # insert_buffer stops here on the estimator's state (EST-0104), so the
         # buffer is made in the database; detailed placement puts it beside the pin
         set block [ord::get_db_block]
-        set db_net [[sta::sta_to_db_pin $driver] getNet]
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] eco_limit_$::eco_buffers]
         set buffered [odb::dbNet_create $block eco_limit_net_$::eco_buffers]
         incr ::eco_buffers
@@ -112,12 +124,9 @@ proc eco_limits {} {
         lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
         $buffer setLocation $x [expr {$y - [ord::microns_to_dbu 5]}]
         $buffer setPlacementStatus PLACED
+        dict set buffered_drivers $cell_name 1
+        dict set buffered_drivers [$buffer getName] 1
         utl::info FLW 87 "$name: a buffer at the output of $cell_name"
-        continue
-      }
-      set size [eco_next_size $master]
-      if {$size eq {}} {
-        utl::warn FLW 88 "$name: $cell_name ([$master getName]) has no larger size"
         continue
       }
       replace_cell $cell_name [lindex [get_lib_cells */$size] 0]
