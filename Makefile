@@ -20,7 +20,7 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
-	own-checks scan-sim xcheck pads-check bench-cycles signoff views picture
+	own-checks scan-sim xcheck pads-check bonding bench-cycles pad-cell-drc signoff top-layer-listing views picture
 
 synth:
 	$(ORFS) synth
@@ -68,19 +68,22 @@ $(GDS_FINISHED): $(GDS_SOURCE) flow/gds/fill.py flow/floorplan.mk
 		-rd offset_x=$(word 1,$(DIE_AREA)) -rd offset_y=$(word 2,$(DIE_AREA))
 	$(PYTHON) flow/gds/fill.py --input $(@:.gds=_sealed.gds) --output $@
 
-# constraints, macros and supplies held to their rules after global placement, and the
-# floorplan after legalization, since keep-outs and halos mean little before it
+# constraints, macros and supplies held to their rules after global placement, which also
+# stitches the scan chains, then the floorplan and scan targets on the same database
+GLOBAL_PLACED = $(RESULTS)/3_3_place_gp.odb
 ci-place: floorplan
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_place_checks.tcl CI_ODB=3_3_place_gp.odb
+	$(ORFS) $(GLOBAL_PLACED)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_place_checks.tcl CI_ODB=$(notdir $(GLOBAL_PLACED))
 	test -f $(REPORTS)/ci_place.ok
-	$(ORFS) place
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=global-placement
 
+# at global placement the checks that need legal positions or routes are listed as left
+FLOORPLAN_STAGE ?= routed
 PLACED ?= $(RESULTS)/3_place.odb
+ROUTED ?= $(RESULTS)/6_final.odb
 check-floorplan:
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --odb $(PLACED) \
-		--start-odb $(RESULTS)/2_floorplan.odb \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --start-odb $(RESULTS)/2_floorplan.odb \
+		$(if $(filter global-placement,$(FLOORPLAN_STAGE)),--global-placement $(GLOBAL_PLACED),--odb $(PLACED) --routed-odb $(ROUTED)) \
 		--min-layer $(call LAYER,MIN_ROUTING_LAYER) --max-layer $(call LAYER,MAX_ROUTING_LAYER)
 
 # checks of the targets that the sign-off command does not measure

@@ -10,6 +10,8 @@ SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # rtl list and flow sdc
 RTL_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+# evaluated once, since the flow's makefile expands it in every recipe (12 s a call otherwise)
+RTL_FILES := $(RTL_FILES)
 export VERILOG_FILES = $(RTL_FILES)
 FLOW_SDC ?= $(PROJECT_DIR)/flow/constraints/flow.sdc
 export SDC_FILE = $(FLOW_SDC)

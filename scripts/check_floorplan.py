@@ -1,9 +1,11 @@
 """Hold a placed jinhua_corr database to its floorplan and scan targets.
 
 openroad -python -no_splash -exit scripts/check_floorplan.py --odb 3_place.odb [--start-odb 2_floorplan.odb]
-    [--def FILE --lef FILE ...] --min-layer Metal2 --max-layer Metal5
+    [--routed-odb 6_final.odb] [--def FILE --lef FILE ...] --min-layer Metal2 --max-layer Metal5
+openroad -python -no_splash -exit scripts/check_floorplan.py --global-placement 3_3_place_gp.odb ...
 
 With --start-odb alone, only the floorplan is held: utilization, core, SRAMs and pads.
+Checks that the given databases cannot judge are printed as LEFT, with the database that can.
 """
 
 import argparse
@@ -32,12 +34,18 @@ FLOPS = ("sg13g2_dfrbp_", "sg13g2_dfrbpq_")
 SCAN_FLOPS = ("sg13g2_sdfrbp_", "sg13g2_sdfrbpq_", "sg13g2_sdfbbp_")
 
 failures = []
+left = []
 
 
 def check(ok, message):
     print(("PASS " if ok else "FAIL ") + message)
     if not ok:
         failures.append(message)
+
+
+def leave(message, reason):
+    print(f"LEFT {message}: {reason}")
+    left.append(message)
 
 
 def read_settings(path):
@@ -248,7 +256,7 @@ def check_core(block, settings):
           f"as the floorplan settings give")
 
 
-def check_readout(block, settings):
+def check_readout(block, settings, legal):
     """The divider, its buffer, the output registers and the rd_clk delay cells inside the readout fence."""
     dbu = block.getDbUnitsPerMicron()
     fence = tuple(round(float(v) * dbu) for v in settings["READOUT_REGION"].split())
@@ -281,17 +289,25 @@ def check_readout(block, settings):
                        and fence[1] <= i.getBBox().yMin() and i.getBBox().yMax() <= fence[3])]
     check(len(registers) == 10 and all(r.getMaster().getName().startswith(FLOPS) for r in registers),
           f"rd_div clocks the ten output registers through an inverter ({len(registers)} found)")
-    check(not outside, f"divider, rd_div branch, output registers and {len(delays)} rd_clk delay cells inside "
-          f"the readout fence ({len(outside)} outside{': ' + outside[0] if outside else ''})")
+    message = f"divider, rd_div branch, output registers and {len(delays)} rd_clk delay cells inside the readout fence"
+    if not legal:
+        leave(message, "the fence is made before repair and legalized in detailed placement (3_place.odb)")
+        return
+    check(not outside, f"{message} ({len(outside)} outside{': ' + outside[0] if outside else ''})")
 
 
-def check_keepouts(block, settings):
+def check_keepouts(block, settings, legal):
     notch, rects = keepout_rects(block, settings)
-    cells = standard_cells(block)
-    in_notch = [i.getName() for i in cells if intersects(rect(i.getBBox()), notch)]
-    check(not in_notch, f"no cell in the notch ({len(in_notch)} found{': ' + in_notch[0] if in_notch else ''})")
-    in_halo = [i.getName() for i in cells if any(intersects(rect(i.getBBox()), r) for r in rects[1:])]
-    check(not in_halo, f"no cell in an SRAM halo ({len(in_halo)} found{': ' + in_halo[0] if in_halo else ''})")
+    if legal:
+        cells = standard_cells(block)
+        in_notch = [i.getName() for i in cells if intersects(rect(i.getBBox()), notch)]
+        check(not in_notch, f"no cell in the notch ({len(in_notch)} found{': ' + in_notch[0] if in_notch else ''})")
+        in_halo = [i.getName() for i in cells if any(intersects(rect(i.getBBox()), r) for r in rects[1:])]
+        check(not in_halo, f"no cell in an SRAM halo ({len(in_halo)} found{': ' + in_halo[0] if in_halo else ''})")
+    else:
+        reason = "global placement only spreads cells, and detailed placement legalizes them (3_place.odb)"
+        leave("no cell in the notch", reason)
+        leave("no cell in an SRAM halo", reason)
 
     straps = []
     for net in block.getNets():
@@ -302,19 +318,6 @@ def check_keepouts(block, settings):
                 if intersects(rect(box), notch):
                     straps.append(f"{net.getName()} {box.getTechLayer().getName() if not box.isVia() else 'via'}")
     check(not straps, f"no supply strap in the notch ({len(straps)} found{': ' + straps[0] if straps else ''})")
-
-    wires = []
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
-            continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(net.getWire())
-        shape = odb.dbShape()
-        while decoder.next(shape):
-            if intersects((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), notch):
-                wires.append(net.getName())
-                break
-    check(not wires, f"no signal wire in the notch ({len(wires)} nets)")
 
     blocked = set()
     for obstruction in block.getObstructions():
@@ -390,11 +393,15 @@ def check_pads(block, pads_csv):
         check(not open_gaps, f"{side} pads apart, with fillers in every gap ({', '.join(open_gaps) or 'all filled'})")
 
 
+drivers = {}
+
+
 def driver(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
+    # the shift clock net reaches thousands of flops, so each net is searched once
+    key = (net.getBlock().getDb().getId(), net.getId())
+    if key not in drivers:
+        drivers[key] = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    return drivers[key]
 
 
 def clock_source(block, iterm, test_mode_pad, depth=0):
@@ -525,28 +532,50 @@ def check_scan(block):
     return lengths
 
 
-def check_layers(block, min_layer, max_layer):
+def check_layers(min_layer, max_layer):
     check(min_layer in ROUTING_LAYERS and max_layer in ROUTING_LAYERS
           and ROUTING_LAYERS.index(min_layer) <= ROUTING_LAYERS.index(max_layer),
           f"signal routing layers {min_layer} to {max_layer} within Metal1 to Metal5")
+
+
+def check_wiring(block, settings):
+    notch, _ = keepout_rects(block, settings)
+    wired = 0
+    in_notch = set()
     above = set()
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(net.getWire())
-        shape = odb.dbShape()
-        while decoder.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in ROUTING_LAYERS:
-                above.add(net.getName())
-                break
-    check(not above, f"no signal wire above Metal5 ({len(above)} nets)")
+        wired += 1
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        item = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(item):
+                shape = item.shape
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getVia()
+                    layers = [via.getBottomLayer(), via.getTopLayer()]
+                else:
+                    layers = [shape.getTechLayer()]
+                if any(layer is not None and layer.getType() == "ROUTING" and layer.getName() not in ROUTING_LAYERS
+                       for layer in layers):
+                    above.add(net.getName())
+                if intersects((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), notch):
+                    in_notch.add(net.getName())
+
+    # a database without routes would pass both checks below
+    check(wired > 0, f"routed database holds signal wiring ({wired} nets)")
+    check(not in_notch, f"no signal wire in the notch ({len(in_notch)} nets{': ' + min(in_notch) if in_notch else ''})")
+    check(not above, f"no signal wire above Metal5 ({len(above)} nets{': ' + min(above) if above else ''})")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb")
+    parser.add_argument("--global-placement", metavar="ODB")
+    parser.add_argument("--routed-odb")
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--start-odb")
@@ -555,8 +584,11 @@ def main():
     parser.add_argument("--min-layer", required=True)
     parser.add_argument("--max-layer", required=True)
     args = parser.parse_args()
-    if not args.odb and not args.def_path and not args.start_odb:
-        sys.exit("give --odb, --def or --start-odb")
+    placements = [value for value in (args.odb, args.global_placement, args.def_path) if value]
+    if len(placements) > 1:
+        sys.exit("give one of --odb, --global-placement and --def")
+    if not placements and not args.start_odb:
+        sys.exit("give --odb, --global-placement, --def or --start-odb")
 
     settings = read_settings(args.settings)
     target = float(settings["TARGET_UTILIZATION"])
@@ -566,26 +598,45 @@ def main():
         check(abs(start - target) <= UTILIZATION_TOLERANCE + 1e-9,
               f"starting utilization {start:.3f} in the area left by SRAMs, halos and the notch "
               f"(target {target} within {UTILIZATION_TOLERANCE})")
-        if not args.odb and not args.def_path:
+        if not placements:
             check_core(start_block, settings)
             check_macros(start_block, settings)
             check_pads(start_block, args.pads)
             print(f"{len(failures)} failed" if failures else "floorplan checks passed")
             sys.exit(1 if failures else 0)
-    block = load(args.odb, args.lef, args.def_path)
+
+    # the chains are stitched right after global placement, so only legal positions and the
+    # cells that repair adds wait for the placed database
+    legal = not args.global_placement
+    block = load(args.global_placement or args.odb, args.lef, args.def_path)
     placed = utilization(block, settings)
-    check(placed <= PLACED_UTILIZATION_MAX, f"placed utilization {placed:.3f} (at most {PLACED_UTILIZATION_MAX})")
+    if legal:
+        check(placed <= PLACED_UTILIZATION_MAX, f"placed utilization {placed:.3f} (at most {PLACED_UTILIZATION_MAX})")
+    else:
+        check(placed <= PLACED_UTILIZATION_MAX,
+              f"utilization after global placement {placed:.3f}, before repair (at most {PLACED_UTILIZATION_MAX})")
+        leave(f"placed utilization (at most {PLACED_UTILIZATION_MAX})",
+              "repair after global placement adds buffers (3_place.odb)")
 
     check_core(block, settings)
     check_macros(block, settings)
-    check_keepouts(block, settings)
-    check_readout(block, settings)
+    check_keepouts(block, settings, legal)
+    check_readout(block, settings, legal)
     check_pads(block, args.pads)
     lengths = check_scan(block)
-    check_layers(block, args.min_layer, args.max_layer)
+    check_layers(args.min_layer, args.max_layer)
+    if args.routed_odb:
+        check_wiring(load(args.routed_odb, [], None), settings)
+    else:
+        reason = "signal wiring exists only after routing (6_final.odb)"
+        leave("no signal wire in the notch", reason)
+        leave("no signal wire above Metal5", reason)
 
     print(f"scan chains {lengths}")
-    print(f"{len(failures)} failed" if failures else "floorplan checks passed")
+    if failures:
+        print(f"{len(failures)} failed")
+    else:
+        print("floorplan checks passed" + (f", {len(left)} left to later databases" if left else ""))
     sys.exit(1 if failures else 0)
 
 
