@@ -133,8 +133,9 @@ kept in `build/checks/`.
 | `scan-sim` | The netlist written from `FINAL_ODB` (by default the routed `6_final.odb`) is simulated in Icarus in shift mode at 20 MHz, with test_mode, scan_en and rst_n high. Each chain is traced from its scan_in pad to its scan_out pad, and together the two chains must hold every scan flop. A single 1, then 0101 and 0011 (inverted on chain 1), must leave scan_out bit for bit after the traced length, and no flop reset may change during the shift. |
 | `xcheck` | Four-state RTL simulation in Icarus with the kit's SRAM models, whose contents start unknown. RST_N is asserted and released, and one integration runs with a snapshot and a full frame. For 24,000 cycles rd_valid, rd_frame, rd_clk, ring_dout and scan_out must be 0 or 1 in every cycle, and rd_data must be known whenever rd_valid is high. |
 | `pads-check` | The pad list against the pin counts and sides of the statement of work, and the placed pads of `PADS_ODB` (by default `FINAL_ODB`) against the list and the notch. |
-| `check-floorplan` | The 52 % starting utilization, the placed floorplan, the scan chains and the routing layers (`scripts/check_floorplan.py`). |
+| `check-floorplan` | The 52 % starting utilization, the placed floorplan, the scan chains and the routing layers on `3_place.odb`, and the wiring of the routed `6_final.odb`: no signal wire above Metal5 or in the notch, failing when the database holds no signal wiring (`scripts/check_floorplan.py`). In CI it runs on the global placement and names each check that it leaves to the later databases. |
 | `bench-cycles` | The testbench's workload run, built with Verilator. The tap register to bank write must take at most 6 cycles on each of the eight banks, every bin must be 272 cycles and no update may be missed. |
+| `top-layer-listing` | Run by `make signoff` after the sign-off. The routing item `top_layer` of the whole run's report must list exactly as many nets as there are signal pads, and each shape that it names must lie on TopMetal2 at that pad's bond pad centre in the bonding plan; its pending row stands only while this passes. |
 
 The scan simulation gives every flop and latch output of the kit's cell
 models a delay of 100 ps, in a copy under `build/checks`, since at zero delay
@@ -167,13 +168,15 @@ KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 PDK in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement with its checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks and the floorplan and scan check on that database, `signoff run --early` on it |
 | `make place` | synthesis, floorplan, grid, scan insertion and placement into `build/flow` |
 | `make final` | the flow to the routed, filled database `6_final.odb` and its GDS |
 | `make gds` | the seal ring and the metal, Activ and GatPoly fill, into `jinhua_corr.gds` |
-| `make signoff` | everything above, then `signoff run signoff/jinhua_corr.toml --record` (the figures go to `runs/signoff.csv`) and `make own-checks` |
+| `make signoff` | everything above, then `signoff run signoff/jinhua_corr.toml --record` (the figures go to `runs/signoff.csv`), `make own-checks` and `make top-layer-listing` |
 | `make own-checks` | the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty for each corner timed in the functional mode, netlist, SPEF and the SDC of both modes, into `build/views` |
+| `make bonding` | the bonding plan (`doc/bonding_table.rst`, `build/bonding/bonding_plan.csv`) and the bonding diagram from the routed database |
+| `make views` | hand-off views into `build/views` with a manifest: GDS, LEF abstract, Liberty for each corner timed in `func`, netlists with and without supply pins, SPEF for each corner, the SDC of both modes, the readout delays |
+| `make pad-cell-drc` | the kit's DRC with recommended rules on one of each I/O cell type with its bond pad, placed as in the ring |
 | `make final ROUTE_ECO=0` | the flow without the repair after detailed routing |
 | `python3 -m pytest tests` | the model's tests |
 
