@@ -80,3 +80,100 @@ see a Steiner tree or a global route without the slow corner's capacitance
 scale, leave the unit-drive cell in place. Sign-off reads the extraction
 with its capacitance scaled by 1.12 at the slow corner, and the flow's own
 layer values, fitted to run 11's extraction, had no such scale.
+
+Fix, run 19
+-----------
+
+Two changes went into the flow's constraints and estimates (commit 90b7b86):
+
+- ``flow/parasitics.tcl`` scales the fitted layer capacitance by 1.12 for the
+  flow's slow corner and by 0.88 for its fast corner, as sign-off scales the
+  extraction, so that the repairs at placement, after the clock tree and at
+  global route see the slow corner's loads. ``scripts/fit_rc.py`` writes it.
+- ``flow/constraints/flow.sdc`` bounds the ring inputs' setup against
+  ``clk`` by the shift mode's 30 ns instead of 136 MHz, since ``shift`` is
+  the only sign-off mode in which ``clk`` captures them. Their hold check is
+  unchanged.
+
+Run 19 is a clone of commit 79f1732 with these changes, ``make route
+NUM_CORES=7`` from an empty build folder. The routed chip before the repair,
+read as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Before the repair after routing, slow corner
+     - Run 17
+     - Run 19
+   * - Flow constraints, worst setup
+     - -0.464 ns (``ring_load``)
+     - +0.022 ns
+   * - ``func``, worst setup
+     - -0.228 ns (``scan_in[1]``)
+     - +0.022 ns (``u_coarse.keep`` to a crossbar operand register)
+   * - ``func``, total negative slack
+     - -2.402 ns
+     - 0
+   * - ``func``, ``coarse_phase`` to the coarse counters
+     - -0.185 ns
+     - +0.221 ns
+   * - ``func``, ``fetch2_bank`` to the FIFO data registers
+     - -0.071 ns
+     - +0.248 ns
+   * - Flow constraints, worst hold (fast corner)
+     - +0.065 ns
+     - -0.688 ns
+   * - Global route, setup after its repair (flow constraints)
+     - +0.040 ns
+     - +0.051 ns
+   * - Global route, hold after its repair
+     - -0.094 ns
+     - -1.399 ns (``rst_n`` to ``u_reset_cfg.stage1`` RESET_B)
+
+The routed chip now meets setup before any repair, in both the flow's
+constraints and ``func``. The repair after routing then took setup to
++0.162 ns and hold to +0.053 ns in the flow's constraints with 7 cells (3 of
+them hold buffers) and 16 nets routed again, against 23 cells and 50 nets in
+run 17.
+
+Hold before the repair is worse. With the fast corner's capacitance scaled
+to 0.88, hold repair after the clock tree and at global route no longer
+fixes the removal check of the reset synchronizers, where ``rst_n`` (a tester
+input of ``clk`` in ``shift``, with no input delay) meets a clock with about
+2.5 ns of latency: -1.262 ns after the clock tree against -0.193 ns in run
+17. The repair after routing closes it with three delay cells, and sign-off
+judges it in ``shift``. Why the earlier repairs stop on it was not found.
+
+The repair after routing also left four pins over their slew limit that it
+could not take: three data inputs of SRAM ``u_h0`` and one input inside the
+coarse engine, each driven by an o21ai_1, which has no larger size. The
+repair now buffers such a driver (commit a3bc664); on run 19's routed
+database the changed procedure made one buffer for each of the four drivers.
+Run 19 was not signed off; run 21 carries both changes through sign-off.
+
+Run 20: a slew target of 0.75 ns
+--------------------------------
+
+Run 20 added ``set_max_transition 0.75`` to the flow's constraints, a tenth
+of the period, so that repair would size up the unit-drive drivers of long
+nets whatever the estimate. Timing-driven global placement then stopped in
+the resizer's rebuffering:
+
+.. code-block:: text
+
+   stl_vector.h:1130: ... Assertion '__n < this->size()' failed.
+    6# sta::RequiredCmp::requiredsSave(sta::Vertex*, sta::StaState const*)
+   10# rsz::Rebuffer::fullyRebuffer(sta::Pin*)
+   12# gpl::TimingBase::executeTimingDriven(bool)
+
+The stop repeated on a second try. With the target left out of global
+placement only (a hook that restored the Liberty limit there), placement
+repaired 694 slew violations and added 502 resized cells, but at global
+route the setup repair ended at -0.057 ns against run 19's +0.051 ns, repair
+took 518 s against 16 s, and hold repair stayed at -1.566 ns after 660
+iterations. The run was stopped at global route and the target was not
+kept.
+
+Not done: a duplicated ``coarse_phase`` register in the RTL. After run 19
+its paths have +0.221 ns before the repair, so the report gives no reason for
+a change to the frozen RTL.
