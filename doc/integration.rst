@@ -58,7 +58,7 @@ The power is that of the final netlist at the typical corner (1.2 V, 25 C)
 with the activity of the testbench's sustained workload. The drop is static,
 with the seven VDD and seven VSS pads held at ideal supplies.
 
-.. list-table:: Power and static drop at the sustained workload, run 17 (commit 3837e52)
+.. list-table:: Power and static drop at the sustained workload, run 21 (commit 851819e)
    :header-rows: 1
 
    * - Item
@@ -78,14 +78,16 @@ with the seven VDD and seven VSS pads held at ideal supplies.
    * - Leakage, included above
      - 0.009 mW
    * - Worst static drop on VDD
-     - 5.84 mV (0.49 %), at a clock buffer at (1,212, 919) um
+     - 5.52 mV (0.46 %), at a hold delay cell at (1,215, 775) um
    * - Worst static drop on VSS
-     - 9.72 mV (0.81 %), in lane 7 at (2,267, 967) um, just below the notch
+     - 12.1 mV (1.01 %), at a clock buffer of lane 7 at (2,332, 967) um, just
+       below the notch
 
-Run 16 gave the same figures. The SRAM power rests on the kit's typical SRAM
-models. The activity comes from a simulation without cell delays, so glitch
-power is left out. The drop analysis leaves out the pads' own current and
-does not cover IOVDD and IOVSS.
+The sign-off run and the release run of run 21 gave the same figures. The
+SRAM power rests on the kit's typical SRAM models. The activity comes from a
+simulation without cell delays, so glitch power is left out. The drop
+analysis leaves out the pads' own current and does not cover IOVDD and
+IOVSS.
 
 Bonding plan
 ------------
@@ -119,8 +121,8 @@ centre that a bond pad would have there. The command fails and writes
 nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
-name. The table and the diagram were written from the routed database of
-run 17 (commit 3837e52).
+name. The table and the diagram give the plan of the routed database of
+run 21 (commit 851819e).
 
 .. include:: bonding_table.rst
 
@@ -225,7 +227,7 @@ margins below are the slack of those checks. The receiver sees at least the
 interface's setup and hold plus the margin, and the clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold comes on top.
 
-.. list-table:: Readout at the pins in ``func``, run 17 (commit 3837e52)
+.. list-table:: Readout at the pins in ``func``, run 21 (commit 851819e)
    :header-rows: 1
 
    * - Corner
@@ -234,22 +236,22 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - Setup seen, at least
      - Hold seen, at least
    * - slow
-     - +2.637 ns (``rd_data[7]``)
-     - +2.554 ns (``rd_data[5]``)
-     - 8.14 ns
-     - 4.05 ns
+     - +2.684 ns (``rd_frame``)
+     - +2.515 ns (``rd_data[4]``)
+     - 8.18 ns
+     - 4.01 ns
    * - typical
-     - +2.315 ns (``rd_frame``)
-     - +3.536 ns (``rd_data[5]``)
-     - 7.82 ns
-     - 5.04 ns
+     - +2.343 ns (``rd_frame``)
+     - +3.509 ns (``rd_data[4]``)
+     - 7.84 ns
+     - 5.01 ns
    * - fast
-     - +2.135 ns (``rd_frame``)
-     - +4.117 ns (``rd_data[5]``)
-     - 7.64 ns
-     - 5.62 ns
+     - +2.145 ns (``rd_frame``)
+     - +4.104 ns (``rd_data[4]``)
+     - 7.65 ns
+     - 5.60 ns
 
-Run 16 gave the same figures.
+The sign-off run and the release run of run 21 gave the same figures.
 
 Test mode and scan
 ------------------
@@ -302,7 +304,7 @@ coordinates it runs from (1,860.96, 967.68) to (2,663.52, 1,368.36) um, so it
 is 802.56 um wide and 400.68 um high. It holds none of the chip's cells,
 signal wires or supply straps. The flow covers it with a placement blockage
 and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
-and the routed database of run 17 (commit 3837e52) has no instance, signal
+and the routed database of run 21 (commit 851819e) has no instance, signal
 wire or supply shape in it. Metal fill is drawn over it as over the rest of
 the die.
 
@@ -331,23 +333,31 @@ band holds no cells (specification, section Size and margins).
 Known weaknesses
 ----------------
 
-None of these fails a check. The chip is not signed off. Run 17 ended with
-``SIGNOFF OPEN``, because the sign-off item that limits signal wiring to
-Metal5 counts the TopMetal2 of the signal pads' bond pads, and the
-project's own floorplan check stands in for it.
+None of these fails a check. The chip is not signed off. The sign-off run
+of run 21 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
+signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
+and the project's own floorplan check stands in for it. The release run of
+run 21 ended with ``SIGNOFF FAIL`` on the same item, because a release run
+admits no open item.
 
-.. list-table:: Known weaknesses, run 17 (commit 3837e52)
+.. list-table:: Known weaknesses, run 21 (commit 851819e)
    :header-rows: 1
    :widths: 30 25 45
 
    * - Weakness
      - Figure
      - Consequence
-   * - Setup at the slow corner, from ``u_core.u_schedule.close_step`` to
-       ``A_ADDR[3]`` of the history SRAM H1
-     - +0.0335 ns
-     - The figure rests on the address setup time of the kit's slow SRAM
-       model.
+   * - Setup at the slow corner, from ``u_core.g_lane[3].u_lane.e2_b[10]``
+       through the multiplier of lane 3 to ``e3_product[16]``
+     - +0.158 ns
+     - This is the least setup slack of either mode, about 2 % of the clock
+       period.
+   * - Hold in the flow's constraints before the repair after routing, on
+       the removal check of the reset synchronizers from ``rst_n``
+     - -0.688 ns
+     - The repair after routing closes it with three delay cells, in run 19
+       and in run 21 alike. Why the hold repairs after the clock tree and at
+       global route stop short of it was not found.
    * - Hold at the SRAM inputs at the fast corner, timed with the kit's
        -55 C SRAM model
      - specification, section Clocks
@@ -366,8 +376,9 @@ project's own floorplan check stands in for it.
        instead.
    * - Readout outputs in the hand-off timing models
      - no arcs for ``rd_data``, ``rd_valid`` and ``rd_frame``
-     - Their timing comes from the interface and the margins under Readout
-       receiver (section Hand-off views).
+     - Their delays from CLK are given in the Jinhua-CORR readout
+       clock-to-pad delays, which is one of the hand-off views, and their
+       margins under Readout receiver.
    * - Mutants that survive the testbench
      - 2 of 30, both equivalent at the pins
      - ``test_mode`` stuck at 0 at the B input of ``u_core.u_scan_out_gate0``,
@@ -387,8 +398,8 @@ own, because with several corners loaded in one session the model of the
 fast corner takes the slow corner's delays. The corners are those of
 sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 At the fast corner the SRAMs have their fast model at -55 C, as in the flow
-and in sign-off. On run 17's database the whole target took about three
-minutes with ``NUM_CORES=4``.
+and in sign-off. On run 21's database the whole target took about two
+minutes with ``NUM_CORES=2``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -446,8 +457,8 @@ Sign-off reads one extraction at every corner, with the capacitance unit of
 the SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 views do the same: the typical SPEF is the extraction as written, and the
 slow and fast copies differ from it only in their ``*C_UNIT`` line. The
-extraction of run 17's database matched the one of its sign-off run line for
-line, the date aside.
+extraction of run 21's database matched the one of its sign-off runs line
+for line, the date aside.
 
 The timing models carry setup and hold arcs of the inputs against ``clk``
 and ``ring_clk``, the latency of both clock trees as clock tree path arcs,

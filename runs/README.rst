@@ -193,3 +193,43 @@ decided something is in this folder, named by its run number.
      - 0 router markers; 0 DRC markers
      - 2.29
      - 0.523
+   * - 18
+     - the kit's seven I/O cell types with the platform's bond pad, no flow (``make pad-cell-drc``)
+     - DRC of a test layout with recommended rules
+     -
+     -
+     -
+     -
+     - 115 Pad.fR markers, the same per cell as the chip's 887
+     -
+     -
+   * - 19
+     - clone of 79f1732 with the per-corner estimates and the ring input bound of 90b7b86, ``make route NUM_CORES=7``
+     - detailed routing and the repair after it; not signed off
+     - +0.022 before the repair, +0.162 after (route step's extraction, flow constraints)
+     - 0
+     - -0.688 before the repair, +0.053 after
+     - 0
+     - 0 router markers
+     - 2.29
+     - 0.523
+   * - 20
+     - run 19 with a 0.75 ns slew target in the flow's constraints
+     - global route, stopped (hold repair not converging)
+     - -0.057 (global route estimate)
+     -
+     - -1.566 (global route estimate)
+     -
+     -
+     - 2.29
+     - 0.523
+   * - 21
+     - clean checkout of 851819e (release 1.0), ``make gds`` and ``make signoff NUM_CORES=7``, ``--release``, ``make views``
+     - routed, filled GDS with seal ring; whole sign-off run, SIGNOFF OPEN (only the tool row for routing); release run SIGNOFF FAIL for the same item
+     - +0.158 (sign-off, max RC); +0.022 before the repair after routing
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 router markers; 0 DRC markers
+     - 2.29
+     - 0.523

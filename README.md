@@ -11,52 +11,80 @@ clock. The chip is one flat level, `jinhua_corr`, in a 72-site pad ring.
 
 ![routed chip](doc/images/jinhua_corr_route.png)
 
-The routed chip of run 16 (the routed database of run 15, a `make signoff`
-from a clean checkout of commit ea56a1a, with the fill of commit 989017d),
-drawn from the finished GDS by `scripts/gds_png.py` (`make picture`) with the signal metals and
-TopMetal2 only: the core of 2,293.44 x 997.92 um sits on the south margin of
-a 3,034 x 2,170 um pad-limited die inside the seal ring. The empty northeast
-corner of the core is the notch. From the south edge up, the bank rows B0/B1,
-B2/B3 and B6/B7 lie flush with the east edge under the notch, H0 and H1 face
-each other in the west arm, and B4/B5 sit on the north edge of the west arm.
+The routed chip of run 21, the release run (a clean checkout of commit
+851819e), drawn from the finished GDS by `scripts/gds_png.py` (`make picture`)
+with the signal metals and TopMetal2 only. The core of 2,293.44 x 997.92 um
+sits on the south margin of a 3,034 x 2,170 um die inside the seal ring. The
+die is pad-limited in height only, since the 18 pad sites of the west and
+east sides fill its height at an 85 um pitch, while its width follows the
+core, so a band 481.64 um high between the core and the north pads, 31 % of
+the area inside the pad ring, holds no cells. The empty northeast corner of
+the core is the notch. From the south edge up, the bank rows B0/B1, B2/B3
+and B6/B7 lie flush with the east edge under the notch, H0 and H1 face each
+other in the west arm, and B4/B5 sit on the north edge of the west arm.
 
 ## Targets and results
 
-Figures come from the runs of the runs table in `runs/`, most of them from
-run 16, which run 17 repeated from a clean checkout with the same verdict and
-figures: the whole sign-off run in both modes at every corner on the routed,
-filled GDS with its seal ring, which ended with `SIGNOFF OPEN` (28 checks
-passed; open: routing, whose one failing item has a `tool:` row in
-`signoff/pending`). The design is therefore not signed off: only
-`SIGNOFF PASS` is, and the remaining item is the command's count of the bond
-pads' TopMetal2 as signal wiring (see Status). Its figures are in
-`runs/signoff.csv`.
+Every figure comes from run 21, the release run: a clean checkout of commit
+851819e through `make gds` and `make signoff` (the whole sign-off in both
+modes at every corner on the routed, filled GDS with its seal ring, with
+`--record`), which ended with `SIGNOFF OPEN`: 28 checks passed, and the one
+failing item, routing `top_layer`, has a `tool:` row in `signoff/pending`.
+The design is therefore not signed off, since only `SIGNOFF PASS` is (see
+Status). The figures are in `runs/signoff.csv`, and the record is
+`runs/021-release-1.0.rst`.
 
 | Target | Specification | Measured | Source (commit, run) |
 |---|---|---|---|
-| Core clock, setup | 7.352 ns, 0.22 ns uncertainty, 5 % OCV, extracted | met: +0.0335 ns at the slow corner in `func` (`u_core.u_schedule.close_step` to the address of SRAM `u_h1`), met in every mode and corner; run 12 read -0.228 ns, run 11 -2.990 ns | ea56a1a, run 16 (`signoff`, slack) |
-| Hold, both modes, every corner | not negative | met, worst +0.065 ns at the fast corner | run 16 (`signoff`, slack) |
-| Readout against rd_clk at its pin | 5.5 ns setup, 1.5 ns hold, 10 pF | met at every corner (+2.637 ns setup, +2.554 ns hold at the slow corner) | run 16 (`signoff`, slack) |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met (19 of 19 items); run 14, without the repair's later rounds, had one SRAM input at 0.617 ns against 0.595 | ea56a1a, run 16 (`signoff`, electrical) |
-| Clock tree | fanout 8, clock slew 150 ps at typical | met; clock slew at most 127.5 ps at the typical corner, port skew within its limits | run 16 (`signoff`, clocks) |
-| Routing | Metal1 to Metal5, no router marker | 0 markers, 0 opens and shorts; signal wiring on Metal2 to Metal5 (the command also counts the pads' bond pad cells, see Status) | run 16 (`signoff`, routing; `make own-checks`) |
-| Antennas | no violation | none; a stricter copy of the kit's antenna deck, which gives no credit for a diode that only a higher metal joins, found no marker on run 15's GDS | run 16 (`signoff`, antenna); run 15 (probe) |
-| Static IR drop | 3 % per rail, fed from the supply pads | VDD 0.49 %, VSS 0.81 % at the sustained workload | run 16 (`signoff`, ir) |
-| LVS | every pin and port on its net | met (26 of 26 items) | run 16 (`signoff`, lvs) |
-| Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 16 (`signoff`, equiv) |
-| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (7 of 7 items) | run 16 (`signoff`, rtl) |
-| Gate-level simulation | every bench run on both netlists, three random starts and all ones | met, 22 of 22 items (the eleven bench runs on both netlists) | run 16 (`signoff`, gatesim) |
-| DRC with fill | the kit's decks, density included | met: 863 rules with density, no marker (run 14: one Metal3 density window at 25 % before the fill change) | 989017d fill, run 16 (`signoff`, drc) |
-| Power | workload power of the final netlist | 84.3 mW at the sustained workload (macros 25.8 mW, clock 24.1 mW, pads 13.0 mW) | run 16 (`signoff`, power) |
-| Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | run 16 (`make own-checks`, bench-cycles) |
-| Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | run 16 (`signoff`, bench) |
-| Scan | two chains, every flop on clk in test mode | 1,885 and 1,885 flops, shifted bit for bit on the final netlist, 386 reset nets held | run 16 (`make own-checks`, scan-sim) |
-| Starting utilization | 52 % of the area left by SRAMs, halos and notch | 52.3 % (57.2 % placed) | run 16 (`make own-checks`) |
-| Pads | the statement of work's counts and sides | 72 sites, 16 pulses in order on the west, 14 core and 10 I/O supplies, 8 empty sites | run 16 (`make own-checks`, pads-check) |
-| Cells | about 31,000, at most 62,000 | 24,868 synthesized (23,007 as sign-off counts them); 33,551 placed cells in the routed chip as sign-off counts them (fill cells left out) | run 16 (`signoff`, size, placement) |
-| Bench | every run passes on the RTL | eleven of eleven runs pass (15 of 15 items), among them `status_copy` | run 16 (`signoff`, bench) |
-| Coverage | 90 % of lines and branches | met; 99.58 % lines and 99.53 % branches with the eleven runs | run 16 (`signoff`, coverage) |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 and 20 of 20; the two survivors are equivalent at the pins (see Status) | run 16 (`signoff`, mutants) |
+| Core clock, setup | 7.352 ns, 0.22 ns uncertainty, 5 % OCV, extracted | met: +0.158 ns at the slow corner in `func` (lane 3 multiplier, `e2_b[10]` to `e3_product[16]`), met in every mode and corner; run 17 gave +0.034 ns | 851819e, run 21 (`signoff`, slack) |
+| Routed timing before the repair after routing | within about 0.1 ns of the period | +0.022 ns in the flow's constraints (run 21's route step; run 17: -0.464 ns) and +0.022 ns in `func` (run 19, whose routed chip before the repair run 21 repeated; run 17: -0.228 ns) | 851819e, run 21 (route step log); run 19 |
+| Hold, both modes, every corner | not negative | met, worst +0.056 ns at the fast corner (lane 4 into bank B4) | run 21 (`signoff`, slack) |
+| Readout against rd_clk at its pin | 5.5 ns setup, 1.5 ns hold, 10 pF | met at every corner (+2.684 ns setup, +2.515 ns hold at the slow corner); clock-to-pad delays in `doc/readout_timing.rst` | run 21 (`signoff`, slack; `make views`) |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met (19 of 19 items, no pin over) | run 21 (`signoff`, electrical) |
+| Clock tree | fanout 8, clock slew 150 ps at typical | met; clock slew at most 98.2 ps at the typical corner, port skew within its limits | run 21 (`signoff`, clocks) |
+| Routing | Metal1 to Metal5, no router marker | 0 markers, 0 opens and shorts; signal wiring on Metal2 to Metal5 (the command also counts the 40 signal pads' bond pad cells, see Status) | run 21 (`signoff`, routing; `make own-checks`, `make top-layer-listing`) |
+| Antennas | no violation | none | run 21 (`signoff`, antenna) |
+| Static IR drop | 3 % per rail, fed from the supply pads | VDD 0.46 %, VSS 1.01 % at the sustained workload | run 21 (`signoff`, ir) |
+| LVS | every pin and port on its net | met (26 of 26 items) | run 21 (`signoff`, lvs) |
+| Equivalence of the synthesized and final netlists | proved | met, with scan_en = 0 | run 21 (`signoff`, equiv) |
+| Final netlist against the RTL | proved, random cycles where the proof is incomplete | met (7 of 7 items) | run 21 (`signoff`, rtl) |
+| Gate-level simulation | every bench run on both netlists | met, 22 of 22 items (the eleven bench runs on both netlists) | run 21 (`signoff`, gatesim) |
+| DRC with fill | the kit's decks, density included | met: 863 rules with density, no marker; 887 notes of the recommended rule Pad.fR inside the kit's pad cells, not counted, shown to be the kit's (run 18) | run 21 (`signoff`, drc); run 18 |
+| Outline | die at most 6,583,780 um2 (the RTL freeze outline) | 3,034 x 2,170 um = 6,583,780 um2 | run 21 (`signoff`, goals) |
+| Power | workload power of the final netlist | 84.3 mW at the sustained workload (SRAMs 25.8 mW, clock 24.1 mW, pads 13.0 mW) | run 21 (`signoff`, power) |
+| Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | run 21 (`signoff`, goals; `make own-checks`, bench-cycles) |
+| Every lag in every bin | 0 missed, 272-cycle bin | `missed_updates` 0, `bin_cycles` 272 | run 21 (`signoff`, bench) |
+| Scan | two chains, every flop on clk in test mode | 1,885 and 1,885 flops, shifted bit for bit on the final netlist, 410 reset nets held | run 21 (`make own-checks`, scan-sim) |
+| Starting utilization | 52 % of the area left by SRAMs, halos and notch | 52.3 % (57.4 % placed) | run 21 (`make own-checks`) |
+| Pads | the statement of work's counts and sides | 72 sites, 16 pulses in order on the west, 14 core and 10 I/O supplies, 8 empty sites; bonding plan of all 72 | run 21 (`make own-checks`, pads-check; `make bonding`) |
+| Cells | about 31,000, at most 62,000 | 24,868 synthesized (23,007 as sign-off counts them); 33,869 placed cells in the routed chip as sign-off counts them (fill cells left out) | run 21 (`signoff`, size, placement) |
+| Bench | every run passes on the RTL | eleven of eleven runs pass (15 of 15 items) | run 21 (`signoff`, bench) |
+| Coverage | 90 % of lines and branches | 99.58 % lines and 99.53 % branches | run 21 (`signoff`, coverage) |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 and 20 of 20; the two survivors are equivalent at the pins (see Status) | run 21 (`signoff`, mutants) |
+| CI | about 20 minutes | 6 min 47 s for `.ci/run` on a clean clone with an empty HOME | 851819e, run 21's record |
+
+## Release 1.0
+
+Release 1.0 is commit 851819e. Run 21 built it from a clean checkout with
+`make gds`, `make signoff`, `make views` and once
+`signoff run signoff/jinhua_corr.toml --release`; every figure of the table
+above comes from that run (`runs/021-release-1.0.rst`, `runs/signoff.csv`).
+The release is not signed off: `make signoff` ends with `SIGNOFF OPEN`, whose
+one open item is the routing tool row below, and the release run, in which
+nothing may be open, ends with `SIGNOFF FAIL` for that item alone (29 checks
+passed). In the release run the kit's extra DRC rules are not run, since the
+chip has over 10,000 cells; `make signoff` runs them.
+
+The views are in `build/views` after `make views`, listed with size, SHA-256
+and source commit in `build/views/MANIFEST`: the GDS with seal ring and fill,
+a LEF abstract, Liberty models of the slow, typical and fast corners timed in
+`func`, the netlist with and without supply pins, the SPEF of each corner as
+sign-off scales it, the SDC of `func` and `shift`, and the readout's
+clock-to-pad delays (`doc/readout_timing.rst`), since the Liberty models
+carry no rd_* arcs. The integration notes (`doc/integration.rst`) describe
+each view and what it leaves out, the bonding plan of the 72 sites
+(`make bonding`, `doc/images/jinhua_corr_bonding.png`), the supplies, the
+ring chain, the reset sequence, the readout receiver and the notch.
 
 ## Status
 
@@ -65,54 +93,69 @@ has changed since. Later changes to the function are ECOs.
 
 Closed: the specification and interface documents, the reference model and
 its tests, the full RTL at 8 cross lags, the self-checking testbench (eleven
-runs, all passing), the constraints for both modes, and the flow to a routed
-GDS with seal ring and fill from a clean checkout: floorplan, grid, scan,
-clock trees within the fanout limit of 8, routing with no overflow and no
-router marker, antenna repair, the repair after routing, timing in every mode
-and corner, slew and capacitance, DRC with density, LVS, static IR drop and
-power.
+runs, all passing), the constraints for both modes, the flow to a routed GDS
+with seal ring and fill from a clean checkout, every sign-off check but the
+routing tool row, the outline goal, the own checks, the bonding plan, the
+hand-off views and the integration notes.
 
-The last runs took the chip from run 12's verdict (setup -0.228 ns, 5 slew
-and capacitance misses, one DRC marker) to run 16's:
+The runs of this release (records in `runs/`):
 
-- The repair after detailed routing (`flow/hooks/route_eco.tcl`) extracts the
-  routed chip in a session of its own, reads the SPEF for each corner scaled
-  as sign-off scales it, and runs the global router incrementally around the
-  repair, so that every changed net gets new guides before the router takes
-  it again. It runs in rounds, each ending with an extraction, until no pin
-  but a pad's breaks a limit and slack is not negative: in run 15 the first
-  round took setup from -0.464 ns to +0.034 ns, and the second sized up the
-  driver of an SRAM input that the first round's reroute had left at
-  0.617 ns.
-- The pad straps are drawn whole over the ring's width, which removed run
-  12's TopMetal2 space marker.
-- The fill keeps 0.45 um from the wires on Metal3 to Metal5 and fills beside
-  them with squares of 1.6 and 1 um, which took the worst 800 um Metal3
-  window from 24.97 % to 29.2 %.
+- Routed timing before the repair (runs 19 and 20). Before the repair after
+  routing, run 17's 20 worst paths in the flow's constraints were the ring
+  inputs, timed against `clk` at 136 MHz through the delay cells that hold
+  repair adds for `shift`, which no sign-off mode does; in `func` they were
+  unit-drive drivers on nets that the router takes round an SRAM strip, whose
+  load the estimates before routing put at a third of the extraction. The
+  flow's estimates now carry sign-off's capacitance scale for each corner,
+  and the ring inputs are bounded by the shift clock. Before the repair the
+  routed chip went from -0.464 ns (flow constraints) and -0.228 ns (`func`)
+  to +0.022 ns in both, and the signed-off setup margin from 34 ps to
+  158 ps. A 0.75 ns slew target was tried and dropped at global route.
+- The repair after routing now buffers a driver that has no larger size,
+  which left three SRAM data inputs over their slew limit in run 19.
+- The 887 DRC notes inside the pad cells are the kit's (run 18): the kit's
+  seven I/O cell types with the platform's bond pad at the platform's own
+  placement, and nothing of the ring, give the same count per cell and the
+  same marker shapes. They belong to the recommended rule Pad.fR.
+- CI runs the flow through global placement, and each testbench run is a
+  process of its own, which cut the bench's compile from about half an hour
+  to a few minutes: `.ci/run` took 6 min 47 s on a clean clone with an empty
+  HOME (run 21's record).
 
-Run 14, a clean checkout of commit a56ec1e on a new machine, repeated run 13
-figure for figure at the same thread count and gave its verdict. Run 17, one
-`make signoff` from a clean checkout of commit 3837e52 (114 minutes at
-`NUM_CORES=14`), repeated run 16: the same verdict, `SIGNOFF OPEN` with only
-the routing tool row, and the same `runs/signoff.csv`.
-
-Open, each listed in `signoff/pending`:
+Open, listed in `signoff/pending`:
 
 - The routing item `top_layer` counts the TopMetal2 of the 40 signal pads'
   bond pad cells as signal wiring above Metal5. A padded chip's signal ports
   are its bond pads, so the item cannot pass on this chip; the row's reason
-  starts with `tool:`. `scripts/check_floorplan.py` (in `make own-checks`)
-  stands in for it and finds no signal wire above Metal5. This is the only
-  item between run 16 and `SIGNOFF PASS`.
+  starts with `tool:`. `make top-layer-listing` holds the item's listing to
+  exactly those 40 bond pads at every whole run, and
+  `scripts/check_floorplan.py` (in `make own-checks`) stands in for the item
+  and finds no signal wire above Metal5 among the 33,130 wired nets of the
+  routed database. This is the only item between run 21 and `SIGNOFF PASS`.
 
 Known weaknesses, not failing any check:
 
-- Setup margin at the slow corner is 34 ps, on the path from
-  `u_core.u_schedule.close_step` to the address of SRAM `u_h1`.
+- Before the repair after routing, hold in the flow's constraints is
+  -0.688 ns, on the removal check of the reset synchronizers from `rst_n`.
+  Since the fast corner's estimates carry the 0.88 scale, the hold repair
+  after the clock tree and at global route no longer closes it, and the
+  repair after routing does, with three delay cells. The cause in the
+  earlier repairs was not found.
 - The sign-off DRC does not look inside the kit's pad cells and notes 887
-  markers there, where a bond pad meets its I/O cell.
-- The timing models of `make views` carry no rd_* arcs, since a Liberty model
-  cannot relate an output to the forwarded rd_clk (see the integration notes).
+  markers of the recommended rule Pad.fR there. A bond pad overlapping its
+  I/O cell by 3 um would remove all but 38 without changing connectivity, but
+  only by moving the pad opening's edge over the cell's own metal, so the
+  flow keeps the platform's placement (run 18).
+- The Liberty models carry no rd_* arcs, since the model writer makes
+  clock-to-output arcs only from a clock defined on a port, and `rd_div` is
+  defined inside the chip; `doc/readout_timing.rst` tables the delays instead.
+- At the fast corner the SRAMs are timed with the kit's -55 C models, the
+  only fast models it has (specification, section Clocks).
+- Up to run 17 the floorplan check's two wire checks judged nothing: they ran
+  on the placed database, which has no wiring. They now read the routed
+  database and fail when it holds no signal wiring.
+- In CI, `signoff run --early` on the global placement finds its placement
+  check not applicable; legal placement is judged by the whole run.
 - Two mutants of the first draw survive the bench and are equivalent at the
   pins: the scan-out gate's B input stuck at 0 (its A input is tied low until
   the flow stitches the chain), and `u_schedule.hist_lag` without reset (it is
@@ -178,6 +221,6 @@ KLayout, Python 3 with NumPy and pytest, and the IHP SG13G2 PDK in
 | `make views` | hand-off views into `build/views` with a manifest: GDS, LEF abstract, Liberty for each corner timed in `func`, netlists with and without supply pins, SPEF for each corner, the SDC of both modes, the readout delays |
 | `make pad-cell-drc` | the kit's DRC with recommended rules on one of each I/O cell type with its bond pad, placed as in the ring |
 | `make final ROUTE_ECO=0` | the flow without the repair after detailed routing |
-| `python3 -m pytest tests` | the model's tests |
+| `/usr/bin/python3 -m pytest tests` | the model's tests, with the Debian Python that has `python3-pytest` (`.ci/run` installs it) |
 
 `build/` holds every result and is rebuilt by make from the committed files.
