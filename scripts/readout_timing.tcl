@@ -1,13 +1,6 @@
 # clock-to-pad delays of the readout pins at one corner, for scripts/readout_timing.py
-# make views (VIEW_CORNER is a corner of signoff/jinhua_corr.toml, READOUT_TSV the output)
-set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper [lindex [split $corner _] 0]]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEWS_DIR)/jinhua_corr_$corner.spef
-set_propagated_clock [all_clocks]
+# make views (READOUT_TSV is the output)
+source [file join [file dirname [info script]] view_corner.tcl]
 
 # worst readout paths for the log
 report_checks -path_delay min_max -to [get_ports {rd_data[*] rd_valid rd_frame}] -format full_clock_expanded

@@ -1,14 +1,6 @@
 # timing model of one corner in a session of its own, since with several corners
 # loaded the fast model takes the slow corner's clock-to-output
-# make views (VIEW_CORNER is a corner of signoff/jinhua_corr.toml)
-set corner $::env(VIEW_CORNER)
-foreach lib $::env([string toupper [lindex [split $corner _] 0]]_LIB_FILES) {
-  read_liberty $lib
-}
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEWS_DIR)/jinhua_corr_$corner.spef
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] view_corner.tcl]
 
 # rd_clk is a generated clock on its own output port, so the writer would relate the
 # port to itself. without that clock the port is an output of rd_div, which has no arc.
