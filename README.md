@@ -67,8 +67,11 @@ Status). The figures are in `runs/signoff.csv`, and the record is
 
 Release 1.0 is commit 851819e. Run 21 built it from a clean checkout with
 `make gds`, `make signoff`, `make views` and once
-`signoff run signoff/jinhua_corr.toml --release`; every figure of the table
-above comes from that run (`runs/021-release-1.0.rst`, `runs/signoff.csv`).
+`signoff run signoff/jinhua_corr.toml --release`; the figures of the table
+above come from that run where the table names no other
+(`runs/021-release-1.0.rst`, `runs/signoff.csv`). The commits after it change
+only documents, run records and the layout of the view scripts, whose models
+came out byte for byte the same.
 The release is not signed off: `make signoff` ends with `SIGNOFF OPEN`, whose
 one open item is the routing tool row below, and the release run, in which
 nothing may be open, ends with `SIGNOFF FAIL` for that item alone (29 checks
