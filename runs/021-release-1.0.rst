@@ -159,6 +159,10 @@ work with the CI steps below changed but the testbench not yet.
    PASS  mutants      2 of 2 items passed, 315 s
    4 passed, 0 failed in 402 s
 
+A clean clone of commit 3aae6a7, which adds only documents and records to
+the release, ran ``.ci/run`` the same way on an idle machine (load 0.1 at
+the start) in 4 min 51 s, with the same four steps passing.
+
 Two changes brought it there. The testbench's runs each have a process of
 their own (commit ab68747): Verilator had inlined every run task into one
 function of 183,460 lines, whose compile took about half an hour for the

@@ -61,7 +61,7 @@ Status). The figures are in `runs/signoff.csv`, and the record is
 | Bench | every run passes on the RTL | eleven of eleven runs pass (15 of 15 items) | run 21 (`signoff`, bench) |
 | Coverage | 90 % of lines and branches | 99.58 % lines and 99.53 % branches | run 21 (`signoff`, coverage) |
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30 and 20 of 20; the two survivors are equivalent at the pins (see Status) | run 21 (`signoff`, mutants) |
-| CI | about 20 minutes | 6 min 47 s for `.ci/run` on a clean clone with an empty HOME | 851819e, run 21's record |
+| CI | about 20 minutes | 6 min 47 s for `.ci/run` on a clean clone with an empty HOME beside run 21, 4 min 51 s on an idle machine | 851819e and 3aae6a7, run 21's record |
 
 ## Release 1.0
 
