@@ -56,10 +56,7 @@ export PLACE_DENSITY = 0.72
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/readout_place.tcl
 export RD_CLK_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 \
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-# each lane's operand and product registers are held at its bank through global
-# placement, so that its multiplier stays beside the bank (held_registers.tcl)
-export PRE_GLOBAL_PLACE_TCL = $(HOOKS)/held_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(HOOKS)/readout_fence.tcl
 export POST_RESIZE_TCL = $(HOOKS)/long_wires.tcl
 export SCAN_CHAINS = 2

@@ -30,7 +30,11 @@ HALO = 20.0
 BACK_GAP = 10.0
 
 # the gap between the bank columns carries the crossbar's operands, the lane controls
-# and the reads to the readout, and holds no cells
+# and the reads to the readout. it has rows: kept free of cells, it left the lane
+# channels full (0.95 to 1.0 at global route), legalization pushed lane gates up to
+# 260 um into the hub, and setup at global route was -14.5 ns (run 43); with rows
+# there it was -0.49 ns (run 45), while its wires used at most 21 % of its Metal2
+# tracks (run 36)
 GAP_MIN = 150.0
 
 # between the pin edges of H0 and H1, outside their halos
@@ -454,7 +458,7 @@ def main():
         area = sum(unit_area[unit] for unit in units)
         room = layout.region_free_area(name)
         report.append(f"region {name}: {room:.0f} um2 free, {area:.0f} um2 of its units "
-                      f"({area / room:.3f})" if units else f"region {name}: {room:.0f} um2 kept free of cells")
+                      f"({area / room:.3f})" if units else f"region {name}: {room:.0f} um2 free, no units of its own")
 
     def die_box(box):
         return " ".join(str(round(v + offset, 3)) for v, offset in zip(box, (origin_x, origin_y) * 2))
@@ -470,7 +474,6 @@ def main():
         "export MACRO_SLOTS = " + " ".join(
             f"{name} {round(origin_x + x, 2)} {round(origin_y + y, 2)} {orient}"
             for name, (x, y, orient) in layout.slots.items()),
-        "export GAP_BLOCKAGES = " + " ".join(die_box(box) for box in layout.regions["gap"]),
         "export REGIONS = " + " ".join(f"{name} {die_box(box)}" for name, boxes in layout.regions.items()
                                        for box in boxes),
         f"export READOUT_REGION = {' '.join(str(round(v, 3)) for v in readout)}",

@@ -333,15 +333,10 @@ def check_keepouts(block, settings, legal):
         check(not in_notch, f"no cell in the notch ({len(in_notch)} found{': ' + in_notch[0] if in_notch else ''})")
         in_halo = [i.getName() for i in cells if any(intersects(rect(i.getBBox()), r) for r in rects[1:])]
         check(not in_halo, f"no cell in an SRAM halo ({len(in_halo)} found{': ' + in_halo[0] if in_halo else ''})")
-        gaps = [box for name, box in regions(block, settings) if name == "gap"]
-        in_gap = [i.getName() for i in cells if any(intersects(rect(i.getBBox()), box) for box in gaps)]
-        check(gaps and not in_gap, f"no cell in the gap between the bank columns "
-                                   f"({len(in_gap)} found{': ' + in_gap[0] if in_gap else ''})")
     else:
         reason = "global placement only spreads cells, and detailed placement legalizes them (3_place.odb)"
         leave("no cell in the notch", reason)
         leave("no cell in an SRAM halo", reason)
-        leave("no cell in the gap between the bank columns", reason)
 
     straps = []
     for net in block.getNets():

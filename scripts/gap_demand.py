@@ -61,14 +61,17 @@ def main():
             sys.exit(f"FAIL gap-demand: {path} not found")
 
     settings = read_settings(args.settings)
-    if "GAP_BLOCKAGES" not in settings:
-        sys.exit(f"FAIL gap-demand: no GAP_BLOCKAGES in {args.settings}")
+    if "REGIONS" not in settings:
+        sys.exit(f"FAIL gap-demand: no REGIONS in {args.settings}")
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
-    values = [float(v) for v in settings["GAP_BLOCKAGES"].split()]
-    gaps = [tuple(round(v * dbu) for v in values[i:i + 4]) for i in range(0, len(values), 4)]
+    values = settings["REGIONS"].split()
+    gaps = [tuple(round(float(v) * dbu) for v in values[i + 1:i + 5])
+            for i in range(0, len(values), 5) if values[i] == "gap"]
+    if not gaps:
+        sys.exit(f"FAIL gap-demand: no gap in REGIONS of {args.settings}")
     tech = db.getTech()
 
     routed = 0

@@ -23,32 +23,6 @@ foreach row [$block getRows] {
 # rows under the SRAMs and their halos
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# the gap between the bank columns is left to the wires that cross it
-foreach {x1 y1 x2 y2} [lmap value $::env(GAP_BLOCKAGES) {expr {round($value * $dbu)}}] {
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $y2 || [$box yMax] <= $y1 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
-      continue
-    }
-    set name [$row getName]
-    set site [$row getSite]
-    lassign [$row getOrigin] x y
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    set end [$box xMax]
-    odb::dbRow_destroy $row
-    set west [expr {($x1 - $x) / $spacing}]
-    if {$west > 0} {
-      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $spacing
-    }
-    set east_x [expr {$x + (($x2 - $x + $spacing - 1) / $spacing) * $spacing}]
-    set east [expr {($end - $east_x) / $spacing}]
-    if {$east > 0} {
-      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east $spacing
-    }
-  }
-}
-
 # no cells, signal wires or straps in the notch
 odb::dbBlockage_create $block $notch_x1 $notch_y1 $notch_x2 $notch_y2
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
