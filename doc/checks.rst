@@ -51,7 +51,7 @@ Checks
        bank rows must stand in two columns on the core edges, the readout
        strip and both lane channels must have the heights of the floorplan
        settings, and the gap between the columns must be at least 150 um
-       wide and hold no cell. The utilization of each region (hub, channel S,
+       wide. The utilization of each region (hub, channel S,
        channel N, gap, readout strip) is printed as a REGION line. No signal
        wire may run above Metal5 or in the notch, and the check fails when
        the routed database holds no signal wiring.

@@ -195,7 +195,9 @@ are part of that outline.
      - The readout has a strip of its own along the south core edge, under
        the backs of B0 and B1, sized at 52 %. The rd_* pads move along the
        south side so that rd_clk and the output registers face the strip.
-       The gap between the bank columns holds no cells.
+       The gap between the bank columns was first kept free of cells; it
+       has rows since run 45, because the lane channels filled without them
+       (runs 42 and 43).
      - Readout timing at the pins in ``func`` at every corner in the
        sign-off of run 39 (release 1.1), and ``make route-demand`` on run
        36's global route: 32 to 146 nets cross the gap, on at most 76 of its

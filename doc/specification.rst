@@ -613,7 +613,8 @@ them, and every region's utilization is reported at placement.
    * - gap
      - between the halos of the two bank columns, beside the bank rows from
        the readout strip to the notch
-     - no cells
+     - no units of its own; rows that take what the channels and the hub
+       leave over, mostly crossbar and lane cells
    * - readout strip
      - along the south core edge, under the halo of B0 and B1, across the
        core width
@@ -626,16 +627,21 @@ channel N. The crossbar reaches both channels through the gap, whose north
 end lies in the hub. Lanes 1 and 3, at the east end of channel S, are the
 farthest from the hub.
 
-The gap has no rows, so no cell can be placed in it. The bank rows reach both
-core edges and the SRAMs block Metal1 to Metal4, so a net between the hub,
-the two channels and the readout strip passes the bank rows through the gap,
-over a bank, or through the margin between the core and the west or east pad
-cells. The gap carries the crossbar's operands and the lane controls from the
-hub to both channels, and the read data from the lanes to the readout.
-Outside the halos it has 356 vertical tracks on each of Metal2 and Metal4.
-Cells in the gap would take its Metal1 and Metal2 for their own pins and
-nets, and the gap is kept free of them to leave these tracks to the nets that
-cross it.
+The bank rows reach both core edges and the SRAMs block Metal1 to Metal4, so
+a net between the hub, the two channels and the readout strip passes the
+bank rows through the gap, over a bank, or through the margin between the
+core and the west or east pad cells. The gap carries the crossbar's operands
+and the lane controls from the hub to both channels, and the read data from
+the lanes to the readout. Outside the halos it has 356 vertical tracks on
+each of Metal2 and Metal4, and those nets used at most 76 of the Metal2
+tracks at global route (run 36).
+
+The gap has rows. Kept free of cells, it left the lane channels, closed
+between two bank rows, with no room beside them: they filled to 0.95 to 1.0
+of their rows by global route, the legalization after each repair pushed
+lane gates up to 260 um over B4 into the hub, and setup read -14.5 ns at
+global route (run 43 of the run record "Runs 42 to 46: full lane channels,
+and rows in the gap"). With rows in the gap it read -0.49 ns there (run 45).
 
 The die is pad-limited in height. The 18 sites of the west and east sides at
 their least pitch set the die height, and the core is as tall as the ring
@@ -1004,8 +1010,9 @@ and the notch.
      - 440,785
      - 0.520
 
-The gap counts in the free area of the core but holds no cells, so every
-other region starts above 52 %. The readout strip starts a little below the
+The gap counts in the free area of the core and has no units of its own, so
+every other region starts above 52 %, and the gap takes what spreads from
+the channels and the hub. The readout strip starts a little below the
 channels because its height is rounded up to whole rows. Global placement
 spreads the cells to a target density of 0.72, because at 0.62 it pushed
 lane logic out of the channels, which start at 0.649 between two bank rows,

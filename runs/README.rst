@@ -303,6 +303,51 @@ decided something is in this folder, named by its run number.
      - 0 router markers; 1 antenna net left
      - 2.31
      - 0.520
+   * - 42
+     - 3e35856 with the operand and product registers held at their banks (committed as 4a1f3da), routed at 8 threads from its global route
+     - detailed routing, repair after routing
+     - -14.546 at global route after legalization; -16.634 before the repair after routing
+     - +0.052 before the repair after routing
+     - 0
+     - 0 router markers; 1 antenna net left
+     - 2.31
+     - 0.520
+   * - 43
+     - clean checkout of 4a1f3da through ``make signoff``, stopped in detailed routing
+     - detailed routing
+     - -14.546 at global route after legalization (lane channels full)
+     - +0.024 at global route
+     - 0
+     -
+     - 2.31
+     - 0.520
+   * - 44
+     - rows in the gap, registers held
+     - global route
+     - -1.902 at global route after legalization
+     - +0.051 at global route
+     - 0
+     -
+     - 2.31
+     - 0.520
+   * - 45
+     - rows in the gap, no registers held (commit ed92a36)
+     - global route
+     - -0.491 at global route after legalization
+     - +0.020 at global route
+     - 0
+     -
+     - 2.31
+     - 0.520
+   * - 46
+     - rows in the gap, registers held, placement density 0.65
+     - global route
+     - -0.573 at global route after legalization
+     - +0.028 at global route
+     - 0
+     -
+     - 2.31
+     - 0.520
 
 Records
 -------
@@ -353,7 +398,7 @@ Records
   a process of its own, which cut the bench's compile from about half an
   hour to a few minutes. ``.ci/run`` took 6 min 47 s on a clean clone with
   an empty HOME.
-- `Runs 22 to 41 <022-release-1.1-outline.rst>`_: the release 1.1 outline
+- `Runs 22 to 42 <022-release-1.1-outline.rst>`_: the release 1.1 outline
   from placement to routing. At the placement density of 0.62 the
   lane channels, closed by bank rows and starting at 65 %, spilled lane
   logic into the hub, the notch and the other channel, and holding lane
@@ -364,3 +409,10 @@ Records
   nets put hold cells into the lane adders (run 39), and with the gates
   moved a lane multiplier placed across a bank row from its bank left
   -3.1 ns before the repair after routing (run 41).
+- `Runs 42 to 46 <043-gap-rows.rst>`_: the figure at global route is the
+  one after the flow legalizes the repair's buffers (run 41: -0.623 ns in
+  the repair's log, -2.727 ns after legalization, -3.114 ns routed). With the
+  gap free of cells the lane channels filled to 0.95 to 1.0 of their rows,
+  and legalization pushed lane gates up to 260 um into the hub (run 42:
+  -16.6 ns routed). Rows in the gap gave -0.491 ns at global route (run 45),
+  as release 1.0 had (-0.513 ns).
