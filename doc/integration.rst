@@ -133,9 +133,10 @@ nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
 name. The table and the diagram give the plan of the routed database of
-run 21 (commit 851819e), which has the 3,034 x 2,170 um die of release 1.0.
-Its west rows hold for release 1.1. Its south, east and north rows give the
-sites and the 133 um pitch of release 1.0, which differ from those above.
+run 47 (commit ed92a36), which has the 2,417 x 2,170 um die of release 1.1;
+that database has not passed sign-off (see the run record "Run 47: release
+1.1 candidate"), but its pads stand where the pad list puts them. The plan
+of release 1.0 is in that release's commit, 851819e.
 
 .. include:: bonding_table.rst
 

@@ -348,6 +348,15 @@ decided something is in this folder, named by its run number.
      -
      - 2.31
      - 0.520
+   * - 47
+     - clean checkout of ed92a36 through ``make signoff``
+     - sign-off
+     - +0.116 setup at sign-off; -0.126 before the repair after routing
+     - -0.055 at sign-off (readout output stage); +0.054 in the flow
+     - 0
+     - 0 router markers; 1 GFil.g density marker
+     - 2.31
+     - 0.520
 
 Records
 -------
@@ -416,3 +425,9 @@ Records
   and legalization pushed lane gates up to 260 um into the hub (run 42:
   -16.6 ns routed). Rows in the gap gave -0.491 ns at global route (run 45),
   as release 1.0 had (-0.513 ns).
+- `Run 47 <047-release-1.1-candidate.rst>`_: the release 1.1 candidate, a
+  clean checkout of ed92a36 through ``make signoff``: die 5,244,890 um2,
+  setup +0.116 ns, and ``SIGNOFF FAIL`` on three items: hold on the
+  readout output stage (-0.055 ns), one tree net across a bank row (clock
+  slew 242 ps) and the GatPoly density (one ``GFil.g`` marker). The
+  before-and-after table against release 1.0 is there.

@@ -37,7 +37,7 @@ and derives these sizes (sections Floorplan, Size and margins).
 | Gate-level simulation | every bench run on both netlists | 22 of 22 | 21 (851819e) |
 | DRC with fill | the kit's decks, density included | no marker | 21 (851819e) |
 | Outline | die at most 6,583,780 um2 | 6,583,780 um2 | 21 (851819e) |
-| Outline of release 1.1 | die at most 5,300,000 um2, 52 % start | 2,417 x 2,170 um = 5,244,890 um2, 0.520 start; routed, not signed off | 41 (3e35856) |
+| Outline of release 1.1 | die at most 5,300,000 um2, 52 % start | 2,417 x 2,170 um = 5,244,890 um2, 0.520 start; setup +0.116 ns, `SIGNOFF FAIL` on readout hold (-0.055 ns), one clock net (242 ps) and GatPoly density | 47 (ed92a36) |
 | Power | workload power of the final netlist | 84.3 mW | 21 (851819e) |
 | Tap register to write of the farthest bank | at most 6 cycles | 5 | 21 (851819e) |
 | Every lag in every bin | 0 missed, 272-cycle bin | 0 missed, 272 | 21 (851819e) |
@@ -73,16 +73,17 @@ Release 1.1, the same RTL and targets in a core as tall as the pad ring
 allows, is in progress on `main` and is not released. Its floorplan is in
 the [specification](doc/specification.rst) (sections Floorplan, Size and
 margins): a core of 1,616.64 x 1,428.84 um on a 2,417 x 2,170 um die,
-20 % less than release 1.0. The die height is set by the 18 sites of the
-west and east sides, and the width by the core width that gives the 52 %
-start, 80 um side margins for the nets that pass the ends of the bank rows
-and the 320 um of pad ring on each side. The [run
-record](runs/022-release-1.1-outline.rst) of runs 22 to 41 gives its
-placement, global route and routing. Run 41, a clean checkout of commit
-3e35856, routed with no violation but read -3.1 ns setup before the repair
-after routing, because lane 1's multiplier was placed in channel N, across
-a bank row from its bank, and no run of this outline has reached sign-off.
-The release 1.0 commit stays buildable as above.
+20 % less than release 1.0, with rows in the gap between the bank columns
+since the lane channels filled without them ([runs 42 to
+46](runs/043-gap-rows.rst)). Run 47, a clean checkout of commit ed92a36
+through `make signoff`, routed with setup +0.116 ns and passed every check
+but three, which fail: hold on the readout's output stage (-0.055 ns at the
+fast corner, 4 endpoints), clock slew at one tree net that crosses a bank
+row (242 ps at 16 pins, at most 150) and one GatPoly density marker
+(`GFil.g`). Its [record](runs/047-release-1.1-candidate.rst) gives the
+causes and the before-and-after table against release 1.0
+([picture](runs/images/047-route.png)). The bonding plan follows release
+1.1's pads. The release 1.0 commit stays buildable as above.
 
 Closed: the specification and interface, the reference model and its tests,
 the RTL at 8 cross lags (frozen at commit fe8cb70 with no change under
@@ -104,8 +105,8 @@ Open, in [`signoff/pending`](signoff/pending):
 
 Known weaknesses that fail no check are listed in the
 [run 21 record](runs/021-release-1.0.rst) and in the integration notes.
-Open for release 1.1: setup after routing on the lane multipliers (run 41),
-then the whole sign-off, the views and the bonding plan of the new ring.
+Open for release 1.1: the three failures of run 47, then a clean
+`make signoff`, `make views` and the release run.
 The [design review](doc/design_review.rst) gives its items R13 to R15. The
 [runs](runs/README.rst) table indexes every run and its record.
 
