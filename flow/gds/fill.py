@@ -50,16 +50,22 @@ METALS = [
     {"name": "TopMetal2", "number": 134, "keepout": 3.0, "trans": 4.9, "squares": [(6.0, 3.0)], "memory": False, "standard": False},
 ]
 
-# Activ squares and GatPoly squares sit in alternate rows, so the two fills never overlap
-# and keep 1.15 um between them. Only the cell outlines and the seal ring keep them out,
-# because no device layer may be drawn over a cell.
-FRONT_SQUARE, FRONT_GAP = 4.8, 1.15
-FRONT_PITCH_Y = 2 * (FRONT_SQUARE + FRONT_GAP)
+# Activ and GatPoly fill sit in alternate rows 4.8 um high, so the two fills never overlap.
+# The decks check neither fill against the other, only against drawn Activ, GatPoly and
+# contacts (AFil.c, GFil.d), so the rows keep 0.6 um between them. Only the cell outlines
+# and the seal ring keep the fill out, because no device layer may be drawn over a cell.
+# Each row takes bars of 9.6 um first, then squares of 4.8 um and 2.4 um in what is left.
+# With squares of 4.8 um alone and 1.15 um between the rows, release 1.1's die reached a
+# global GatPoly density of 14.20 % against the minimum of 15 % (GFil.g) and Activ 35.93 %
+# against 35 % (run 47): its pad ring leaves less free area than release 1.0's did.
+FRONT_HEIGHT, FRONT_GAP = 4.8, 0.6
+FRONT_PITCH_Y = 2 * (FRONT_HEIGHT + FRONT_GAP)
+FRONT_PIECES = [(9.6, FRONT_HEIGHT), (4.8, FRONT_HEIGHT), (2.4, 2.4)]
 FRONT = [
     {"name": "Activ", "number": ACTIV, "row": 0.0, "spacing": 0.6, "outline": 1.5, "bond": 11.2, "seal": 4.9,
      "shapes": [((ACTIV, DRAWING), 1.0), ((GATPOLY, DRAWING), 1.1), ((CONT, DRAWING), 1.1), ((NWELL, DRAWING), 1.0),
                 ((NBULAY, DRAWING), 1.0), ((PWELL, 21), 1.5), (TRANS, 1.0), ((ACTIV, NOFILL), 0.0)]},
-    {"name": "GatPoly", "number": GATPOLY, "row": FRONT_SQUARE + FRONT_GAP, "spacing": 0.8, "outline": 1.5, "bond": 11.2, "seal": 4.9,
+    {"name": "GatPoly", "number": GATPOLY, "row": FRONT_HEIGHT + FRONT_GAP, "spacing": 0.8, "outline": 1.5, "bond": 11.2, "seal": 4.9,
      "shapes": [((ACTIV, DRAWING), 1.1), ((GATPOLY, DRAWING), 1.1), ((CONT, DRAWING), 1.1), ((PSD, DRAWING), 1.1),
                 ((NSD, 21), 1.1), ((SALBLOCK, DRAWING), 1.1), ((NWELL, DRAWING), 1.1), ((NBULAY, DRAWING), 1.1),
                 (TRANS, 1.1), ((GATPOLY, NOFILL), 0.0)]},
@@ -185,11 +191,25 @@ for metal in METALS:
     print(f"fill: {metal['name']} {placed} squares in {time.time() - started:.1f} s", flush=True)
 
 # activ and gatpoly
+def piece_cell(number, width, height):
+    cell = layout.create_cell(f"fill_{number}_{width}x{height}")
+    cell.shapes(layer(number, FILLER)).insert(db.Box(0, 0, units(width), units(height)))
+    return cell
+
+
+def front_placements(scratch, tile, width, height):
+    for instance in scratch.each_inst():
+        for trans in instance.cell_inst.each_trans():
+            x, y = trans.disp.x, trans.disp.y
+            if tile.left <= x < tile.right and tile.bottom <= y < tile.top:
+                yield db.Box(x, y, x + width, y + height)
+
+
 for front in FRONT:
     started = time.time()
     number = front["number"]
-    cell = square_cell(number, FRONT_SQUARE)
-    templates.append(cell)
+    passes = [(piece_cell(number, width, height), width, height) for width, height in FRONT_PIECES]
+    templates += [cell for cell, _, _ in passes]
     blocked_cells = (outlines["cell"] - outlines["bond"]).sized(units(front["outline"])) + outlines["bond"].sized(units(front["bond"]))
     blocked_seal = seal.sized(units(front["seal"]))
     target = top.shapes(layer(number, FILLER))
@@ -200,16 +220,23 @@ for front in FRONT:
         for spec, distance in front["shapes"]:
             blocked += top_level(spec, window, distance)
         free = (inside & db.Region(window)) - blocked
-        if free.is_empty():
-            continue
-        scratch.clear_insts()
-        scratch.fill_region(free, cell.cell_index(), db.Box(0, 0, units(FRONT_SQUARE), units(FRONT_SQUARE)),
-                            db.Vector(units(FRONT_SQUARE + front["spacing"]), 0), db.Vector(0, units(FRONT_PITCH_Y)),
-                            db.Point(0, units(front["row"])), None, db.Vector(0, 0), None)
-        for box in placements(scratch, tile, units(FRONT_SQUARE)):
-            target.insert(box)
-            placed += 1
-    print(f"fill: {front['name']} {placed} squares in {time.time() - started:.1f} s", flush=True)
+        for cell, width, height in passes:
+            if free.is_empty():
+                break
+            scratch.clear_insts()
+            scratch.fill_region(free, cell.cell_index(), db.Box(0, 0, units(width), units(height)),
+                                db.Vector(units(width + front["spacing"]), 0), db.Vector(0, units(FRONT_PITCH_Y)),
+                                db.Point(0, units(front["row"])), None, db.Vector(0, 0), None)
+            # the next pass gets the window less these pieces and their spacing
+            pieces = db.Region()
+            for instance in scratch.each_inst():
+                for trans in instance.cell_inst.each_trans():
+                    pieces.insert(db.Box(trans.disp.x, trans.disp.y, trans.disp.x + units(width), trans.disp.y + units(height)))
+            for box in front_placements(scratch, tile, units(width), units(height)):
+                target.insert(box)
+                placed += 1
+            free = free - pieces.sized(units(front["spacing"]))
+    print(f"fill: {front['name']} {placed} pieces in {time.time() - started:.1f} s", flush=True)
 
 for cell in [scratch, *templates]:
     layout.delete_cell(cell.cell_index())
