@@ -181,7 +181,7 @@ are part of that outline.
        the floorplan script shares at one utilization (0.64 to 0.65), and the
        hub starts at 0.56. The width came out at 1,616.64 um.
      - ``check-floorplan``: 52 % start (0.520) and each region's REGION
-       line at placement, in runs 22 to 38 and in run 39 (release 1.1). At
+       line at placement, in runs 22 to 38, run 39 and run 49 (release 1.1). At
        the placement density of 0.62 the channels spilled lane logic into
        their neighbours, so the density is 0.72 (runs 22 to 36).
    * - R14
@@ -199,7 +199,7 @@ are part of that outline.
        has rows since run 45, because the lane channels filled without them
        (runs 42 and 43).
      - Readout timing at the pins in ``func`` at every corner in the
-       sign-off of run 39 (release 1.1), and ``make route-demand`` on run
+       sign-off of runs 39 and 49 (release 1.1), and ``make route-demand`` on run
        36's global route: 32 to 146 nets cross the gap, on at most 76 of its
        356 Metal2 tracks.
    * - R15
@@ -210,6 +210,6 @@ are part of that outline.
      - The empty east sites are the four that face the notch (sites 13 to
        16), and the east supply pads move to sites 9 to 12. The empty north
        sites are also the ones that face the notch.
-     - ``pads-check`` on the routed chip of run 39 (release 1.1), which
+     - ``pads-check`` on the routed chips of runs 39 and 49 (release 1.1), which
        holds each side's empty sites between pads whose facing edges lie
-       within the notch's span, and the bonding plan of run 39.
+       within the notch's span, and the bonding plan of runs 39, 47 and 49.

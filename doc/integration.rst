@@ -6,11 +6,11 @@ more chips behind its sensor board, chains their configuration rings and
 reads the byte stream of each chip with its own receiver. The pins and their
 timing are given in the Jinhua-CORR interface.
 
-These notes give the pad ring and outline of release 1.1, which is not yet
-released, and the measured figures of release 1.0 (run 21, commit 851819e),
-whose own notes at that commit describe its 3,034 x 2,170 um die. The west
-side, the supplies' voltages, the pins and the interface's timing are the same in
-both releases.
+These notes give the pad ring, outline and measured figures of release 1.1
+(run 49, commit 79d8c2a), on a 2,417 x 2,170 um die. Release 1.0 (commit
+851819e) has its own notes at that commit for its 3,034 x 2,170 um die. The
+west side, the supplies' voltages, the pins and the interface's timing are
+the same in both releases.
 
 Supplies and pads
 -----------------
@@ -64,32 +64,33 @@ The power is that of the final netlist at the typical corner (1.2 V, 25 C)
 with the activity of the testbench's sustained workload. The drop is static,
 with the seven VDD and seven VSS pads held at ideal supplies.
 
-.. list-table:: Power and static drop at the sustained workload, run 21 (commit 851819e)
+.. list-table:: Power and static drop at the sustained workload, run 49 (commit 79d8c2a)
    :header-rows: 1
 
    * - Item
      - Figure
    * - Total power
-     - 84.3 mW
+     - 89.7 mW
    * - SRAMs
      - 25.8 mW
    * - Clock network
-     - 24.1 mW
+     - 29.9 mW
    * - Registers
      - 18.9 mW
    * - Combinational logic
-     - 2.5 mW
+     - 2.1 mW
    * - Pad cells
      - 13.0 mW
    * - Leakage, included above
      - 0.009 mW
    * - Worst static drop on VDD
-     - 5.52 mV (0.46 %), at a hold delay cell at (1,215, 775) um
+     - 5.51 mV (0.46 %), at the first tree buffer of lane 6's gated clock at
+       (798, 1,069) um
    * - Worst static drop on VSS
-     - 12.1 mV (1.01 %), at a clock buffer of lane 7 at (2,332, 967) um, just
-       below the notch
+     - 6.3 mV (0.52 %), at a tree buffer of lane 6's gated clock at (480,
+       1,263) um
 
-The sign-off run and the release run of run 21 gave the same figures. The
+The sign-off run and the release run of run 49 gave the same figures. The
 SRAM power rests on the kit's typical SRAM models. The activity comes from a
 simulation without cell delays, so glitch power is left out. The drop
 analysis leaves out the pads' own current and does not cover IOVDD and
@@ -133,10 +134,9 @@ nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
 name. The table and the diagram give the plan of the routed database of
-run 47 (commit ed92a36), which has the 2,417 x 2,170 um die of release 1.1;
-that database has not passed sign-off (see the run record "Run 47: release
-1.1 candidate"), but its pads stand where the pad list puts them. The plan
-of release 1.0 is in that release's commit, 851819e.
+run 47 (commit ed92a36); ``make bonding`` on release 1.1's database (run
+49, commit 79d8c2a) wrote them again without a change. The plan of release
+1.0 is in that release's commit, 851819e.
 
 .. include:: bonding_table.rst
 
@@ -241,7 +241,7 @@ margins below are the slack of those checks. The receiver sees at least the
 interface's setup and hold plus the margin, and the clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold comes on top.
 
-.. list-table:: Readout at the pins in ``func``, run 21 (commit 851819e)
+.. list-table:: Readout at the pins in ``func``, run 49 (commit 79d8c2a)
    :header-rows: 1
 
    * - Corner
@@ -250,22 +250,22 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - Setup seen, at least
      - Hold seen, at least
    * - slow
-     - +2.684 ns (``rd_frame``)
-     - +2.515 ns (``rd_data[4]``)
-     - 8.18 ns
-     - 4.01 ns
+     - +3.143 ns (``rd_data[0]``)
+     - +2.381 ns (``rd_data[4]``)
+     - 8.64 ns
+     - 3.88 ns
    * - typical
-     - +2.343 ns (``rd_frame``)
-     - +3.509 ns (``rd_data[4]``)
-     - 7.84 ns
-     - 5.01 ns
+     - +2.614 ns (``rd_data[0]``)
+     - +3.437 ns (``rd_data[4]``)
+     - 8.11 ns
+     - 4.94 ns
    * - fast
-     - +2.145 ns (``rd_frame``)
-     - +4.104 ns (``rd_data[4]``)
-     - 7.65 ns
-     - 5.60 ns
+     - +2.312 ns (``rd_data[0]``)
+     - +4.062 ns (``rd_data[4]``)
+     - 7.81 ns
+     - 5.56 ns
 
-The sign-off run and the release run of run 21 gave the same figures.
+The sign-off run and the release run of run 49 gave the same figures.
 
 Test mode and scan
 ------------------
@@ -318,8 +318,8 @@ coordinates it runs from (1,451.04, 1,228.50) to (2,016.96, 1,799.28) um, so
 it is 565.92 um wide and 570.78 um high. It holds none of the chip's cells,
 signal wires or supply straps. The flow covers it with a placement blockage
 and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
-and the routed database of run 21 (commit 851819e) has no instance, signal
-wire or supply shape in the notch of its release 1.0 outline. Metal fill is
+and in the routed database of run 49 (commit 79d8c2a) the floorplan check
+finds no instance, signal wire or supply strap in the notch. Metal fill is
 drawn over it as over the rest of the die.
 
 .. list-table:: Empty pad sites beside the notch
@@ -347,30 +347,30 @@ Known weaknesses
 ----------------
 
 None of these fails a check. The chip is not signed off. The sign-off run
-of run 21 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
+of run 49 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
 signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
 and the project's own floorplan check stands in for it. The release run of
-run 21 ended with ``SIGNOFF FAIL`` on the same item, because a release run
+run 49 ended with ``SIGNOFF FAIL`` on the same item, because a release run
 admits no open item.
 
-.. list-table:: Known weaknesses, run 21 (commit 851819e)
+.. list-table:: Known weaknesses, run 49 (commit 79d8c2a)
    :header-rows: 1
    :widths: 30 25 45
 
    * - Weakness
      - Figure
      - Consequence
-   * - Setup at the slow corner, from ``u_core.g_lane[3].u_lane.e2_b[10]``
-       through the multiplier of lane 3 to ``e3_product[16]``
-     - +0.158 ns
-     - This is the least setup slack of either mode, about 2 % of the clock
-       period.
-   * - Hold in the flow's constraints before the repair after routing, on
-       the removal check of the reset synchronizers from ``rst_n``
-     - -0.688 ns
-     - The repair after routing closes it with three delay cells, in run 19
-       and in run 21 alike. Why the hold repairs after the clock tree and at
-       global route stop short of it was not found.
+   * - Setup at the slow corner, from ``u_core.g_lane[2].u_lane.e3_product[2]``
+       through the accumulate adder of lane 2 to ``e4_sum[26]``
+     - +0.052 ns
+     - This is the least setup slack of either mode, about 0.7 % of the
+       clock period (release 1.0: +0.158 ns).
+   * - Hold into the ten readout output registers on the falling edge of
+       ``rd_div``
+     - +0.181 ns at the fast corner, +0.531 ns at the slow corner
+     - The flow's session, with both corners loaded, cannot time these
+       paths, so the flow does not repair them. Three delay cells on each
+       data pin, a fixed count set from run 47's sign-off, give this margin.
    * - Hold at the SRAM inputs at the fast corner, timed with the kit's
        -55 C SRAM model
      - specification, section Clocks
@@ -411,8 +411,8 @@ own, because with several corners loaded in one session the model of the
 fast corner takes the slow corner's delays. The corners are those of
 sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 At the fast corner the SRAMs have their fast model at -55 C, as in the flow
-and in sign-off. On run 21's database the whole target took about two
-minutes with ``NUM_CORES=2``.
+and in sign-off. On run 49's database the whole target took 71 s with
+``NUM_CORES=2``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -470,8 +470,8 @@ Sign-off reads one extraction at every corner, with the capacitance unit of
 the SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 views do the same: the typical SPEF is the extraction as written, and the
 slow and fast copies differ from it only in their ``*C_UNIT`` line. The
-extraction of run 21's database matched the one of its sign-off runs line
-for line, the date aside.
+extraction of run 49's database matched the typical one of its sign-off
+run line for line, the date aside.
 
 The timing models carry setup and hold arcs of the inputs against ``clk``
 and ``ring_clk``, the latency of both clock trees as clock tree path arcs,

@@ -823,7 +823,7 @@ The flow takes these files from the kit's ``sg13g2_sram/lib`` folder through
 ``ADDITIONAL_SLOW_LIBS``, ``ADDITIONAL_TYP_LIBS`` and
 ``ADDITIONAL_FAST_LIBS``, which the platform appends to its
 ``SLOW_LIB_FILES``, ``TYP_LIB_FILES`` and ``FAST_LIB_FILES``. Sign-off
-chooses the models by corner itself. In run 21 its timing scripts read the
+chooses the models by corner itself. In runs 21 and 49 its timing scripts read the
 same characterizations, the 2P model from the kit's folder and the 1P model
 from the platform's copy of it, which differs only in the notation of one
 ``max_capacitance`` value.
@@ -837,31 +837,35 @@ On paths captured at the SRAM inputs the model's hold requirement counts.
 The kit's three models change voltage and temperature together, so their
 tables do not show which way the requirement moves from -55 C to -40 C.
 They show it falling from the slow model to the fast one. At the slews of
-the worst path below, ``B_DIN`` needs 0.995 ns in the slow model, 0.459 ns in
+run 21's worst path to an SRAM input (``e4_sum[7]`` of lane 4 to
+``B_DIN[7]`` of bank B4), ``B_DIN`` needs 0.995 ns in the slow model, 0.459 ns in
 the typical and 0.351 ns in the fast. If the whole step from the fast model
 to the typical one were linear in temperature, the 15 C between -55 C and
 -40 C would add about 20 ps to the requirement, which the slack covers.
 This is an estimate. No timing run with a -40 C SRAM model exists, since
 the kit has none.
 
-.. list-table:: Hold slack at the fast corner in ``func``, run 21 (commit 851819e)
+.. list-table:: Hold slack at the fast corner in ``func``, run 49 (commit 79d8c2a)
    :header-rows: 1
 
    * - Paths
      - Worst slack
      - Path
    * - All
-     - +0.0564 ns
-     - ``e4_sum[7]`` of lane 4 to ``B_DIN[7]`` of bank B4
+     - +0.0571 ns
+     - ``u_schedule.lane_tap[19]`` to the scan data input of
+       ``u_pulse.count[55]``
    * - Ending at an SRAM input
-     - +0.0564 ns
-     - the same path
+     - +0.0730 ns
+     - ``e4_sum[6]`` of lane 5 to ``B_DIN[6]`` of bank B5
    * - Starting at an SRAM output
-     - +0.684 ns
-     - ``A_DOUT[22]`` of bank B7 to its read data register
+     - +1.020 ns
+     - an output of bank B6 to its read data register ``rd_data[18]``
 
-The sign-off run and the release run of run 21 gave the same figures. The
-SRAM paths' slack rests on the kit's SRAM models.
+The first row is sign-off's. The other two come from the same database,
+extraction and models, timed with ``func.sdc`` in OpenSTA with the
+report limited to paths to the SRAMs' inputs and from their outputs. The sign-off run and
+the release run of run 49 gave the same sign-off figures. The SRAM paths' slack rests on the kit's SRAM models.
 
 Size and margins
 ----------------

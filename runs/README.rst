@@ -357,6 +357,24 @@ decided something is in this folder, named by its run number.
      - 0 router markers; 1 GFil.g density marker
      - 2.31
      - 0.520
+   * - 48
+     - run 47's placement, clock tree and routing with commit 79d8c2a's tree step
+     - detailed route
+     - -0.411 at global route after legalization; +0.038 before the repair after routing, +0.052 after
+     - -0.038 at global route; +0.057 after the repair after routing
+     - 0
+     - 0 router markers
+     - 2.31
+     - 0.520
+   * - 49
+     - clean checkout of 79d8c2a (release 1.1) through ``make signoff``
+     - sign-off, release run
+     - +0.052 setup at sign-off
+     - +0.057 at sign-off
+     - 0
+     - 0 markers, GatPoly 15.46 %
+     - 2.31
+     - 0.520
 
 Records
 -------
@@ -430,4 +448,11 @@ Records
   setup +0.116 ns, and ``SIGNOFF FAIL`` on three items: hold on the
   readout output stage (-0.055 ns), one tree net across a bank row (clock
   slew 242 ps) and the GatPoly density (one ``GFil.g`` marker). The
+  before-and-after table against release 1.0 is there.
+- `Runs 48 and 49 <049-release-1.1.rst>`_: release 1.1, commit 79d8c2a. Three
+  delay cells on each readout output register's data pin, a buffer among
+  the registers that a bank row cuts off from their clock driver, and
+  denser Activ and GatPoly fill. A clean checkout through ``make signoff``
+  ends with ``SIGNOFF OPEN`` on the routing tool row alone: setup
+  +0.052 ns, hold +0.057 ns, clock slew 101.1 ps, GatPoly 15.46 %. The
   before-and-after table against release 1.0 is there.

@@ -4,16 +4,16 @@ jinhua_corr,bench_missed_updates,0
 jinhua_corr,bench_tap_to_write_cycles,5
 jinhua_corr,bench_workload_from_ns,80082
 jinhua_corr,bench_workload_to_ns,480030
-jinhua_corr,cell_area_um2,540014
-jinhua_corr,core_area_um2,2.28867e+06
-jinhua_corr,die_area_um2,6.58378e+06
+jinhua_corr,cell_area_um2,542106
+jinhua_corr,core_area_um2,2.30992e+06
+jinhua_corr,die_area_um2,5.24489e+06
 jinhua_corr,excepted_endpoints,284
 jinhua_corr,exceptions,14
-jinhua_corr,hold_slack_ns,0.056449
+jinhua_corr,hold_slack_ns,0.057096
 jinhua_corr,max_delays_ns,7
 jinhua_corr,period_ns,7.352
-jinhua_corr,power_mw,84.34
-jinhua_corr,setup_slack_ns,0.158458
+jinhua_corr,power_mw,89.7117
+jinhua_corr,setup_slack_ns,0.052023
 jinhua_corr,synth_cells,24868
 jinhua_corr,timed_endpoints,20311
-jinhua_corr,wire_length_um,1.95603e+06
+jinhua_corr,wire_length_um,1.76571e+06

@@ -11,104 +11,94 @@ clock. The chip is one flat level, `jinhua_corr`, in a 72-site pad ring.
 
 ![routed chip](doc/images/jinhua_corr_route.png)
 
-The routed chip of run 21 (commit 851819e), drawn from the finished GDS
-with the signal metals and TopMetal2 only (`make picture`,
-`scripts/gds_png.py`). The core of 2,293.44 x 997.92 um sits on the south
-margin of a 3,034 x 2,170 um die, and the empty northeast corner of the core
-is the notch. The [specification](doc/specification.rst) gives the floorplan
-and derives these sizes (sections Floorplan, Size and margins).
+Release 1.1, the routed chip of run 49 (commit 79d8c2a), drawn from the
+finished GDS with the signal metals and TopMetal2 only (`make picture`,
+`scripts/gds_png.py`). The core of 1,616.64 x 1,428.84 um fills the pad
+ring's height on a 2,417 x 2,170 um die: eight SRAM banks in two columns
+of four rows with the lane channels between them, the hub with the two
+history SRAMs in the west arm above, the readout strip along the south
+edge, and the empty northeast corner of the core is the notch. The
+[specification](doc/specification.rst) gives the floorplan and derives
+these sizes (sections Floorplan, Size and margins). Release 1.0's picture
+is [runs/images/021-route.png](runs/images/021-route.png).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run (commit) |
+| Target | Limit | Release 1.1, run 49 (79d8c2a) | Release 1.0, run 21 (851819e) |
 |---|---|---|---|
-| Core clock setup, slow corner | 7.352 ns, 0.22 ns uncertainty, 5 % OCV | +0.158 ns, met in every mode and corner | 21 (851819e) |
-| Routed setup before the repair after routing | within about 0.1 ns of the period | +0.022 ns in the flow's constraints and in `func` | 21 (851819e), `func` 19 |
-| Hold, both modes, every corner | not negative | +0.056 ns | 21 (851819e) |
-| Readout at the rd_clk pin | 5.5 ns setup, 1.5 ns hold, 10 pF | +2.684 ns, +2.515 ns at the slow corner, met at every corner | 21 (851819e) |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over | 21 (851819e) |
-| Clock tree | fanout 8, 150 ps clock slew at typical | 98.2 ps | 21 (851819e) |
-| Routing | Metal1 to Metal5, no router marker | 0 markers, `top_layer` open (see Status) | 21 (851819e) |
-| Antennas | no violation | none | 21 (851819e) |
-| Static IR drop | 3 % per rail | VDD 0.46 %, VSS 1.01 % | 21 (851819e) |
-| LVS | every pin and port on its net | met | 21 (851819e) |
-| Equivalence, synthesized and final netlists | proved | met | 21 (851819e) |
-| Final netlist against the RTL | proved | met | 21 (851819e) |
-| Gate-level simulation | every bench run on both netlists | 22 of 22 | 21 (851819e) |
-| DRC with fill | the kit's decks, density included | no marker | 21 (851819e) |
-| Outline | die at most 6,583,780 um2 | 6,583,780 um2 | 21 (851819e) |
-| Outline of release 1.1 | die at most 5,300,000 um2, 52 % start | 2,417 x 2,170 um = 5,244,890 um2, 0.520 start; setup +0.116 ns, `SIGNOFF FAIL` on readout hold (-0.055 ns), one clock net (242 ps) and GatPoly density | 47 (ed92a36) |
-| Power | workload power of the final netlist | 84.3 mW | 21 (851819e) |
-| Tap register to write of the farthest bank | at most 6 cycles | 5 | 21 (851819e) |
-| Every lag in every bin | 0 missed, 272-cycle bin | 0 missed, 272 | 21 (851819e) |
-| Scan | two chains, every flop on clk | 1,885 and 1,885 flops | 21 (851819e) |
-| Starting utilization | 52 % | 52.3 % | 21 (851819e) |
-| Pads | counts and sides of the statement of work | met, 72 sites | 21 (851819e) |
-| Cells | about 31,000, at most 62,000 | 24,868 synthesized | 21 (851819e) |
-| Bench | every run passes on the RTL | 11 of 11 | 21 (851819e) |
-| Coverage | 90 % of lines and branches | 99.58 %, 99.53 % | 21 (851819e) |
-| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20 | 21 (851819e) |
-| CI | about 20 minutes | 6 min 47 s | 21 (851819e) |
+| Core clock setup, slow corner | 7.352 ns, 0.22 ns uncertainty, 5 % OCV | +0.052 ns, met in every mode and corner | +0.158 ns |
+| Routed setup before the repair after routing | within about 0.1 ns of the period | +0.038 ns in the flow's constraints | +0.022 ns |
+| Hold, both modes, every corner | not negative | +0.057 ns | +0.056 ns |
+| Readout at the rd_clk pin | 5.5 ns setup, 1.5 ns hold, 10 pF | +3.143 ns, +2.381 ns at the slow corner, met at every corner | +2.684 ns, +2.515 ns |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over | no pin over |
+| Clock tree | fanout 8, 150 ps clock slew at typical | 101.1 ps | 98.2 ps |
+| Routing | Metal1 to Metal5, no router marker | 0 markers, `top_layer` open (see Status) | the same |
+| Antennas | no violation | none | none |
+| Static IR drop | 3 % per rail | VDD 0.46 %, VSS 0.52 % | VDD 0.46 %, VSS 1.01 % |
+| LVS | every pin and port on its net | met, 26 of 26 | met |
+| Equivalence, synthesized and final netlists | proved | met | met |
+| Final netlist against the RTL | proved | met | met |
+| Gate-level simulation | every bench run on both netlists | 22 of 22 | 22 of 22 |
+| DRC with fill | the kit's decks, density included | no marker; GatPoly 15.46 % (at least 15) | no marker |
+| Outline (locked goal) | die at most 6,583,780 um2 | 5,244,890 um2 | 6,583,780 um2 |
+| Outline of release 1.1 | die at most 5,300,000 um2, 52 % start | 2,417 x 2,170 um = 5,244,890 um2, 20.3 % less, 0.520 start | not a target |
+| Power | workload power of the final netlist | 89.7 mW | 84.3 mW |
+| Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | 5 |
+| Every lag in every bin | 0 missed, 272-cycle bin | 0 missed, 272 | 0 missed, 272 |
+| Scan | two chains, every flop on clk | 1,885 and 1,885 flops | 1,885 and 1,885 |
+| Starting utilization | 52 % | 52.0 % | 52.3 % |
+| Pads | counts and sides of the statement of work | met, 72 sites | met, 72 sites |
+| Cells | about 31,000, at most 62,000 | 24,868 synthesized, 33,709 placed | 24,868, 33,869 |
+| Bench | every run passes on the RTL | 11 of 11 | 11 of 11 |
+| Coverage | 90 % of lines and branches | 99.58 %, 99.53 % | 99.58 %, 99.53 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| CI | about 20 minutes | see runs/049-release-1.1.rst | 6 min 47 s |
 
-Run 21 is a clean checkout of commit 851819e through `make gds` and
-`make signoff`. Its [record](runs/021-release-1.0.rst) gives each figure
-in full, with the check that measured it, and the sign-off figures are in
-[runs/signoff.csv](runs/signoff.csv). The `func` figure of
-the second row is from [run 19](runs/019-routed-timing-before-repair.rst)
-(commit 79f1732 with the flow changes of 90b7b86), whose routed chip before
-the repair run 21 repeated.
+Run 49 is a clean checkout of commit 79d8c2a through `make signoff`,
+`make views` and the release run. Its [record](runs/049-release-1.1.rst)
+gives the before-and-after table against release 1.0, and the sign-off
+figures are in [runs/signoff.csv](runs/signoff.csv). Run 21 is the same for
+commit 851819e ([record](runs/021-release-1.0.rst)).
 
 ## Release and status
 
-Release 1.0 is commit 851819e. It is built from that commit with the same
-commands: `git checkout 851819e`, then the build commands of that commit's
-README. Run 21 built it with `make gds`, `make signoff`, `make views` and
-once `signoff run signoff/jinhua_corr.toml --release`. `make signoff` ends
-with `SIGNOFF OPEN` (28 checks passed), and the release run, which admits
-no open item, ends with `SIGNOFF FAIL` (29 passed), both for the one
-pending item below. The figures above are release 1.0's unless a row names
-release 1.1.
+Release 1.1 is commit 79d8c2a: the same RTL and targets as release 1.0 in
+a core as tall as the pad ring allows, 20.3 % less die area. From a clean
+checkout, `make signoff` ends with `SIGNOFF OPEN` (28 checks passed, the
+routing tool row open) and the release run, which admits no open item,
+with `SIGNOFF FAIL` on that row alone (29 passed). The outline reached is
+limited by the pad ring in height (the 72 sites and the west side's sites,
+which the sensor board fixes) and by the 52 % starting utilization in
+width.
 
-Release 1.1, the same RTL and targets in a core as tall as the pad ring
-allows, is in progress on `main` and is not released. Its floorplan is in
-the [specification](doc/specification.rst) (sections Floorplan, Size and
-margins): a core of 1,616.64 x 1,428.84 um on a 2,417 x 2,170 um die,
-20 % less than release 1.0, with rows in the gap between the bank columns
-since the lane channels filled without them ([runs 42 to
-46](runs/043-gap-rows.rst)). Run 47, a clean checkout of commit ed92a36
-through `make signoff`, routed with setup +0.116 ns and passed every check
-but three, which fail: hold on the readout's output stage (-0.055 ns at the
-fast corner, 4 endpoints), clock slew at one tree net that crosses a bank
-row (242 ps at 16 pins, at most 150) and one GatPoly density marker
-(`GFil.g`). Its [record](runs/047-release-1.1-candidate.rst) gives the
-causes and the before-and-after table against release 1.0
-([picture](runs/images/047-route.png)). The bonding plan follows release
-1.1's pads. The release 1.0 commit stays buildable as above.
+Release 1.0 is commit 851819e, on a 3,034 x 2,170 um die. It is built from
+that commit with the same commands: `git checkout 851819e`, then the build
+commands of that commit's README.
 
 Closed: the specification and interface, the reference model and its tests,
 the RTL at 8 cross lags (frozen at commit fe8cb70 with no change under
 `rtl/` since, so later changes to the function are ECOs), the testbench with
 eleven passing runs, the constraints of both modes, the flow to a routed GDS
 with seal ring and fill from a clean checkout, every sign-off check but the
-routing tool row, the outline goal, the [own checks](doc/checks.rst), the
+routing tool row, both outline goals, the [own checks](doc/checks.rst), the
 bonding plan, the hand-off views and the [integration
 notes](doc/integration.rst).
 
 Open, in [`signoff/pending`](signoff/pending):
 
-- `jinhua_corr:routing:top_layer`, a `tool:` row. The item counts the
-  TopMetal2 of the 40 signal pads' bond pad cells as signal wiring above
-  Metal5, so it cannot pass on a padded chip. `make top-layer-listing` holds
-  its listing to those 40 bond pads, and the floorplan check finds no
-  signal wire above Metal5 among the 33,130 wired nets. This is the only
-  item between run 21 and `SIGNOFF PASS`.
+- `jinhua_corr:routing:top_layer`, a `tool:` row, tried again in run 49
+  with the same result. The item counts the TopMetal2 of the 40 signal
+  pads' bond pad cells as signal wiring above Metal5, so it cannot pass on
+  a padded chip. `make top-layer-listing` holds its listing to those 40
+  bond pads, and the floorplan check finds no signal wire above Metal5
+  among the 32,822 wired nets. This is the only item between run 49 and
+  `SIGNOFF PASS`.
 
-Known weaknesses that fail no check are listed in the
-[run 21 record](runs/021-release-1.0.rst) and in the integration notes.
-Open for release 1.1: the three failures of run 47, then a clean
-`make signoff`, `make views` and the release run.
-The [design review](doc/design_review.rst) gives its items R13 to R15. The
-[runs](runs/README.rst) table indexes every run and its record.
+Known weaknesses that fail no check are listed in the integration notes:
+among them a setup margin of +0.052 ns (0.7 % of the period) on a lane
+multiplier path. The [design review](doc/design_review.rst) gives its items
+R13 to R15. The [runs](runs/README.rst) table indexes every run and its
+record.
 
 ## Building and checking
 
