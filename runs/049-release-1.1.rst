@@ -209,3 +209,11 @@ Views and records
 ``runs/signoff.csv`` that ``make signoff`` recorded. The README's picture
 is ``make picture`` of run 49's GDS; release 1.0's picture is kept as
 ``runs/images/021-route.png``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 06528b6 (these records on top of
+79d8c2a) with an empty HOME passed in 5 min 11 s: model tests, the
+function sign-off with mutants, the flow through global placement with its
+checks, and the early sign-off run.

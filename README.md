@@ -52,7 +52,7 @@ is [runs/images/021-route.png](runs/images/021-route.png).
 | Bench | every run passes on the RTL | 11 of 11 | 11 of 11 |
 | Coverage | 90 % of lines and branches | 99.58 %, 99.53 % | 99.58 %, 99.53 % |
 | Mutants | 85 % of 30, 70 % of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| CI | about 20 minutes | see runs/049-release-1.1.rst | 6 min 47 s |
+| CI | about 20 minutes | 5 min 11 s (commit 06528b6) | 6 min 47 s |
 
 Run 49 is a clean checkout of commit 79d8c2a through `make signoff`,
 `make views` and the release run. Its [record](runs/049-release-1.1.rst)
