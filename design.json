@@ -4,7 +4,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/test_clock_mux.sv",
-    "rtl/lane_clock_gate.sv",
+    "rtl/clock_gate.sv",
     "rtl/acc_bank.sv",
     "rtl/hist_ram.sv",
     "rtl/pulse_front.sv",

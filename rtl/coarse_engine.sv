@@ -1,6 +1,7 @@
 module coarse_engine (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 bin_last,
   input  logic [6:0]           bin_low,
   input  logic [15:0][3:0]     newest,
@@ -31,6 +32,7 @@ module coarse_engine (
   logic [STAGES-1:0]      stage_filled;
   logic [11:0]            now_value [CHANNELS][STAGES];
   logic [LANES-1:0][10:0] lane_total;
+  logic [1:0]             total_gclk;
 
   logic                   hist_write;
   logic [2:0]             access_stage;
@@ -81,10 +83,8 @@ module coarse_engine (
     assign previous_count = partner ? previous[15-lane] : previous[lane];
     assign step_sum = lane_load[lane] ? 11'(newest_count) + 11'(previous_count) : total + 11'(now_operand[lane]);
 
-    always_ff @(posedge clk) begin
-      if (lane_load[lane] || lane_step[lane]) begin
-        total <= step_sum;
-      end
+    always_ff @(posedge total_gclk[lane / 4]) begin
+      total <= step_sum;
     end
 
     assign lane_total[lane] = total;
@@ -96,26 +96,53 @@ module coarse_engine (
     assign hist_operand[lane] = keep ? {1'b0, field[10:0]} : 12'd0;
   end
 
+  // the totals load in the close steps alone. Every lane's load and step registers are copies of one
+  // schedule register, so lanes 0 to 3 share a gate on lane 0's copies and lanes 4 to 7 on lane 4's.
+  for (genvar group = 0; group < 2; group++) begin : g_total_gate
+    clock_gate u_gate (
+      .clk,
+      .enable(lane_load[4 * group] || lane_step[4 * group]),
+      .test_enable(scan_en),
+      .gclk(total_gclk[group])
+    );
+  end
+
   // now values and close counters. A stage-s count stays below 15 x 2^s, so it never reaches 4,095.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int WIDTH = s + 5;
 
-    logic                           stage_step;
-    logic [CHANNELS-1:0][WIDTH-1:0] count;
-    logic [3:0]                     position;
-    logic                           filled;
+    logic       stage_step;
+    logic [3:0] position;
+    logic       filled;
 
     assign stage_step = close_step && closed[s] && coarse_stage == 3'(s);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else if (stage_step) begin
-        for (int c = 0; c < CHANNELS; c++) begin
-          if (coarse_phase == c[2]) begin
-            count[c] <= WIDTH'(lane_total[c < 8 ? c : 15 - c]);
+    // phase a loads channels 0 to 3 and 8 to 11 and phase b the others, each half behind a gate of its own
+    for (genvar phase = 0; phase < 2; phase++) begin : g_phase
+      logic gclk;
+
+      clock_gate u_gate (
+        .clk,
+        .enable(stage_step && coarse_phase == 1'(phase)),
+        .test_enable(scan_en),
+        .gclk
+      );
+
+      for (genvar member = 0; member < 8; member++) begin : g_member
+        localparam int CHANNEL = member / 4 * 8 + phase * 4 + member % 4;
+        localparam int LANE = CHANNEL < 8 ? CHANNEL : 15 - CHANNEL;
+
+        logic [WIDTH-1:0] count;
+
+        always_ff @(posedge gclk or negedge rst_n) begin
+          if (!rst_n) begin
+            count <= '0;
+          end else begin
+            count <= WIDTH'(lane_total[LANE]);
           end
         end
+
+        assign now_value[CHANNEL][s] = 12'(count);
       end
     end
 
@@ -129,9 +156,6 @@ module coarse_engine (
       end
     end
 
-    for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-      assign now_value[c][s] = 12'(count[c]);
-    end
     assign stage_position[s] = position;
     assign stage_filled[s] = filled;
   end

@@ -142,6 +142,7 @@ module corr_core #(
   tap_line u_taps (
     .clk,
     .rst_n(rst_core_n),
+    .scan_en,
     .bin_last,
     .bin_count,
     .taps
@@ -191,6 +192,7 @@ module corr_core #(
   coarse_engine u_coarse (
     .clk,
     .rst_n(rst_core_n),
+    .scan_en,
     .bin_last,
     .bin_low(bin_number[6:0]),
     .newest(taps[0]),
@@ -253,6 +255,7 @@ module corr_core #(
   readout #(.CROSS_LAGS(CROSS_LAGS), .LANES(LANES)) u_readout (
     .clk,
     .rst_n(rst_core_n),
+    .scan_en,
     .snap_en,
     .bin_number,
     .integrating,

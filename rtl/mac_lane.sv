@@ -33,7 +33,7 @@ module mac_lane (
   // clock runs while an update is in flight
   assign busy = e1_valid || e2_valid || e3_valid || e4_valid;
 
-  lane_clock_gate u_gate (
+  clock_gate u_gate (
     .clk,
     .enable(busy),
     .test_enable(scan_en),

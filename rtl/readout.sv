@@ -4,6 +4,7 @@ module readout #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   snap_en,
   input  logic [31:0]            bin_number,
   input  logic                   integrating,
@@ -83,6 +84,8 @@ module readout #(
   logic [4:0]                    fifo_count;
   logic [4:0]                    reserved;
   logic                          pop;
+  logic                          request_gclk;
+  logic                          fifo_gclk;
 
   logic                          divider_q;
   logic                          rd_div;
@@ -230,13 +233,30 @@ module readout #(
   end
 
   // bank read request and data return
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_request_gate (
+    .clk,
+    .enable(snap_issue || frame_issue),
+    .test_enable(scan_en),
+    .gclk(request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      ro_read <= 1'b0;
       ro_addr <= 8'd0;
       ro_banks <= '0;
       ro_frame <= 1'b0;
       ro_bank <= 3'd0;
+    end else begin
+      ro_addr <= read_addr;
+      ro_frame <= frame_issue;
+      ro_bank <= read_bank;
+      ro_banks <= frame_issue ? LANES'(1) << read_bank : '1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ro_read <= 1'b0;
       fetch1_valid <= 1'b0;
       fetch1_frame <= 1'b0;
       fetch1_bank <= 3'd0;
@@ -245,13 +265,6 @@ module readout #(
       fetch2_bank <= 3'd0;
     end else begin
       ro_read <= snap_issue || frame_issue;
-      if (snap_issue || frame_issue) begin
-        ro_addr <= read_addr;
-        ro_frame <= frame_issue;
-        ro_bank <= read_bank;
-        ro_banks <= frame_issue ? LANES'(1) << read_bank : '1;
-      end
-
       fetch1_valid <= ro_read;
       fetch1_frame <= ro_frame;
       fetch1_bank <= ro_bank;
@@ -289,7 +302,14 @@ module readout #(
   assign load_edge = !divider_q;
   assign pop = load_edge && fifo_count != 5'd0;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_fifo_gate (
+    .clk,
+    .enable(write_count != 4'd0),
+    .test_enable(scan_en),
+    .gclk(fifo_gclk)
+  );
+
+  always_ff @(posedge fifo_gclk) begin
     for (int i = 0; i < FIFO_BYTES; i++) begin
       if (4'(unsigned'(i - int'(write_pointer))) < write_count) begin
         fifo_data[i] <= write_data[3'(unsigned'(i - int'(write_pointer)))];

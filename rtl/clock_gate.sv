@@ -1,4 +1,4 @@
-module lane_clock_gate (
+module clock_gate (
   input  logic clk,
   input  logic enable,
   input  logic test_enable,
