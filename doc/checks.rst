@@ -50,7 +50,7 @@ Checks
        ``3_place.odb``, and the wiring of the routed ``6_final.odb``. The
        bank rows must stand in two columns on the core edges, the readout
        strip and both lane channels must have the heights of the floorplan
-       settings, and the gap between the columns must be at least 150 um
+       settings, and the gap between the columns must be at least 120 um
        wide. The utilization of each region (hub, channel S,
        channel N, gap, readout strip) is printed as a REGION line. No signal
        wire may run above Metal5 or in the notch, and the check fails when
