@@ -1,10 +1,15 @@
 include = "signoff/jinhua_corr.limits.toml"
 design = "design.json"
 
+# another build's results with -D results=FOLDER
+[vars]
+results = "build/flow/results/ihp-sg13g2/jinhua_corr/base"
+final_odb = "6_final.odb"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/jinhua_corr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jinhua_corr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jinhua_corr/base/jinhua_corr.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final_odb"
+gds = "$results/jinhua_corr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
