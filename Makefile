@@ -20,7 +20,7 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
-	own-checks scan-sim xcheck pads-check bonding bench-cycles pad-cell-drc signoff top-layer-listing views picture \
+	own-checks scan-sim xcheck pads-check bonding bench-cycles gate-duty power-groups pad-cell-drc signoff top-layer-listing views picture \
 	route-demand
 
 synth:
@@ -189,6 +189,24 @@ views: gds
 		$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/readout_$(corner).tsv)
 	cp $(GDS_FINISHED) doc/readout_timing.rst flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
 	$(PYTHON) scripts/write_manifest.py --views $(VIEWS) --database $(FINAL_ODB) $(VIEW_FILES)
+
+# duty of each clock gate's enable over the workload run, from the RTL
+gate-duty:
+	@$(PYTHON) scripts/gate_duty.py --out $(CHECKS)/gate_duty
+
+# power by register group of one stage's database at the typical corner. the pin
+# activities are those that sign-off's power check simulates on the same netlist
+# (power/activity of a run with -D final_odb=STAGE.odb, which stops at extraction
+# before routing); with POWER_SPEF the parasitics are read instead of estimated
+POWER_ODB ?= $(RESULTS)/4_cts.odb
+POWER_ACTIVITY ?= $(CURDIR)/build/signoff/power_stage/activity/activity.tcl
+POWER_SPEF ?=
+POWER_TABLE ?= $(CURDIR)/build/power/$(basename $(notdir $(POWER_ODB))).tsv
+power-groups:
+	mkdir -p $(dir $(POWER_TABLE))
+	POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(CURDIR)/flow/constraints/func.sdc \
+		POWER_REPORT=$(POWER_TABLE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_groups.tcl RUN_LOG_NAME_STEM=power_groups
+	$(PYTHON) scripts/power_groups.py $(POWER_TABLE)
 
 # the picture of the finished chip in the README
 picture: gds

@@ -11,6 +11,12 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$final_odb"
 gds = "$results/jinhua_corr.gds"
 
+# power of the final netlist at the sustained workload, with the rarely loaded
+# registers behind clock gates (release 1.1: 89.7 mW)
+[[goal]]
+figure = "power_mw"
+max = 76
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
