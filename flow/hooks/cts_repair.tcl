@@ -24,23 +24,9 @@ set_false_path -to [get_ports {rd_data[*] rd_valid rd_frame}]
 # the same mixing puts the slow corner's latency up to the divider into the fast
 # corner's rd_div edge, so hold into the output registers reads 2.6 ns short while
 # each corner alone needs 0.4 ns at most. their data and reset come from the clk
-# edge that also makes the falling rd_div edge, so delay cells go in by hand: three
-# on each data pin and one on each reset pin. two were enough on release 1.0's die;
-# on release 1.1's the rd_div tree reaches these registers 0.74 ns after the clk
-# leaf of stage_data at the fast corner, and with two cells (0.49 ns there) sign-off
-# read -0.055 ns on stage_data[6] to rd_data[6] (run 47). a third cell adds 0.25 ns
-# at the fast corner and about 0.6 ns at the slow one, against 6.1 ns of setup slack.
+# edge that also makes the falling rd_div edge. the flow's repair leaves them alone,
+# and delay cells sized in sessions of one corner go in after it (below).
 set_false_path -hold -to [all_registers -clock rd_div]
-foreach register [get_cells [all_registers -clock rd_div]] {
-  set location [lmap value [[sta::sta_to_db_inst $register] getLocation] {ord::dbu_to_microns $value}]
-  foreach {pin count} {D 3 RESET_B 1} {
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -location $location \
-        -load_pins [get_pins -of_objects $register -filter "lib_pin_name == $pin"] \
-        -buffer_name u_rd_hold_delay -net_name rd_hold_delay
-    }
-  }
-}
 
 # the tree builder places its buffers without regard to the SRAMs, and where the lane
 # channels are full, legalization moves a buffer to a free row on the far side of a
@@ -179,4 +165,141 @@ estimate_parasitics -placement
 repair_timing_helper
 
 detailed_placement
+
+# readout output stage hold. each round writes the database and times the data and
+# reset pins of the rd_div registers in a child session for each corner and mode of
+# sign-off, and delay cells go in until every pin keeps the margin below. routing and
+# extraction move these latencies after this step, and the route step's repair does
+# not see these pins because of the false path above.
+proc rd_hold_measure {script corners pins} {
+  set stem $::env(RESULTS_DIR)/4_rd_hold
+  write_db $stem.odb
+  set ::env(RD_HOLD_ODB) $stem.odb
+  set ::env(RD_HOLD_TABLE) $stem.tsv
+  set slacks [dict create]
+  foreach mode {func shift} {
+    foreach corner $corners {
+      set ::env(RD_HOLD_CORNER) $corner
+      set ::env(RD_HOLD_SDC) [file join [file dirname $::env(FLOW_SDC_FILE)] $mode.sdc]
+      file delete $stem.tsv
+      exec [info nameofexecutable] -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+      set file [open $stem.tsv]
+      foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] name line_corner hold setup delay
+        if {[dict exists $pins $name] && $line_corner eq $corner} {
+          dict set slacks $name $mode $corner [list $hold $setup $delay]
+        } else {
+          utl::error FLW 80 "$stem.tsv: unexpected line '$line' for $mode at $corner"
+        }
+      }
+      close $file
+      foreach name [dict keys $pins] {
+        if {![dict exists $slacks $name $mode $corner]} {
+          utl::error FLW 80 "$name: not timed for $mode at $corner"
+        }
+      }
+    }
+  }
+  file delete $stem.odb $stem.tsv
+  return $slacks
+}
+
+# worst of the two modes at each corner
+proc rd_hold_worst {slacks name corner} {
+  lassign {1e9 1e9 1e9 {}} hold setup delay worst_mode
+  foreach mode {func shift} {
+    lassign [dict get $slacks $name $mode $corner] mode_hold mode_setup mode_delay
+    if {$mode_hold < $hold} {
+      set hold $mode_hold
+      set worst_mode $mode
+    }
+    set setup [expr {min($setup, $mode_setup)}]
+    set delay [expr {min($delay, $mode_delay)}]
+  }
+  return [list $hold $setup $delay $worst_mode]
+}
+
+set rd_hold_script [file join [file dirname [info script]] rd_hold_measure.tcl]
+# from the tree to sign-off these slacks moved by up to 0.11 ns at the typical corner
+# (runs 47 to 49), and the estimate after global route reads about 0.2 ns less on
+# some data pins at the fast corner
+set rd_hold_margin 0.2
+set rd_hold_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+set rd_hold_pins [dict create]
+foreach register [all_registers -clock rd_div] {
+  foreach name {D RESET_B} {
+    set pin [get_pins -of_objects $register -filter "lib_pin_name == $name"]
+    dict set rd_hold_pins [get_full_name $pin] $pin
+  }
+}
+if {[dict size $rd_hold_pins] != 20} {
+  utl::error FLW 80 "[dict size $rd_hold_pins] data and reset pins on rd_div, 20 expected"
+}
+
+set rd_hold_before [rd_hold_measure $rd_hold_script $rd_hold_corners $rd_hold_pins]
+set rd_hold_slacks $rd_hold_before
+set rd_hold_added [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  # cells for the worst corner, each worth its measured delay there
+  set inserted 0
+  dict for {name pin} $rd_hold_pins {
+    set count 0
+    foreach corner $rd_hold_corners {
+      lassign [rd_hold_worst $rd_hold_slacks $name $corner] hold setup delay
+      if {$delay < 0.05} {
+        utl::error FLW 83 "$name: a delay cell adds only [format %.3f $delay] ns at $corner"
+      }
+      if {$hold < $rd_hold_margin} {
+        set count [expr {max($count, int(ceil(($rd_hold_margin - $hold) / $delay)))}]
+      }
+    }
+    set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] {ord::dbu_to_microns $value}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -location $location -load_pins $pin \
+        -buffer_name u_rd_hold_delay -net_name rd_hold_delay
+    }
+    dict incr rd_hold_added $name $count
+    if {$round > 1 && $count > 0} {
+      utl::info FLW 78 "readout hold round $round: $count more on $name"
+    }
+    incr inserted $count
+  }
+  if {$inserted == 0} {
+    break
+  }
+  utl::info FLW 78 "readout hold round $round: $inserted delay cells"
+  detailed_placement
+  set rd_hold_slacks [rd_hold_measure $rd_hold_script $rd_hold_corners $rd_hold_pins]
+}
+
+set report [open $::env(REPORTS_DIR)/rd_hold_repair.txt w]
+set header [format "%-42s %-16s %5s %11s %5s %10s %10s" pin corner mode hold_before cells hold_after setup_after]
+puts $report $header
+utl::info FLW 77 $header
+set short 0
+set tight 0
+dict for {name pin} $rd_hold_pins {
+  foreach corner $rd_hold_corners {
+    lassign [rd_hold_worst $rd_hold_before $name $corner] before
+    lassign [rd_hold_worst $rd_hold_slacks $name $corner] hold setup delay mode
+    set row [format "%-42s %-16s %5s %11.3f %5d %10.3f %10.3f" $name $corner $mode $before \
+      [dict get $rd_hold_added $name] $hold $setup]
+    puts $report $row
+    utl::info FLW 77 $row
+    if {$hold < $rd_hold_margin} {
+      incr short
+    }
+    # the cells take setup slack, and 1.0 ns leaves room for what routing moves
+    if {$setup < 1.0} {
+      incr tight
+    }
+  }
+}
+close $report
+if {$short > 0} {
+  utl::error FLW 79 "$short readout hold slacks under $rd_hold_margin ns after two rounds of delay cells"
+}
+if {$tight > 0} {
+  utl::error FLW 79 "$tight readout setup slacks under 1.0 ns after the delay cells"
+}
 check_placement -verbose
