@@ -11,7 +11,8 @@ the routed chip, the entry says that it has not run yet. A second review of
 the plan added items R10 to R12. Their testbench runs passed in the bench of
 the whole sign-off run of run 11. A review of the release 1.1 outline, which
 keeps the frozen RTL in a smaller core, added items R13 to R15, whose fixes
-are part of that outline.
+are part of that outline. A review of the release 1.2 power plan, which puts
+the rarely loaded registers behind clock gates, added items R16 to R18.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +214,50 @@ are part of that outline.
      - ``pads-check`` on the routed chips of runs 39 and 49 (release 1.1), which
        holds each side's empty sites between pads whose facing edges lie
        within the notch's span, and the bonding plan of runs 39, 47 and 49.
+   * - R16
+     - Readout gates that open on "a record is issued or drained" would hold
+       the register of an integration's start bin, which loads while the
+       readout is idle, at its reset value, so every frame header after the
+       first GATE rise would carry start bin 0. A snapshot requested in the
+       first cycle after a reset would be lost the same way.
+     - serious
+     - A gate's enable is the OR of the load conditions of every register
+       behind it. The sequencer state, the snapshot and frame requests, the
+       start bin and the header counters stay on ``clk``, and only the
+       FIFO (enable: any byte written) and the bank request registers
+       (enable: a read issued) are gated.
+     - The locked testbench's header checks (``test=readout``,
+       ``test=workload``) and first-cycle-after-reset cases
+       (``test=resets``) on the RTL and, in the sign-off of runs 51 and 52,
+       on both netlists. The mutant that holds the FIFO gate's enable at 1
+       is proved equivalent at the pins, since each byte keeps its own write
+       condition.
+   * - R17
+     - A gated clock's activity checked only on the gate's output net, which
+       the RTL simulation knows, says nothing of the leaf nets that the tree
+       builder adds below the gate. If the power figure read those at the
+       rate of ``clk``, it would stay near release 1.1's 89.7 mW while the
+       gating works.
+     - serious
+     - The power figure is taken from a simulation of the netlist itself,
+       after the tree, with the tree's buffers in it. The activity of a
+       leaf buffer below one gate of each group is compared with the
+       group's enable duty.
+     - Sign-off's power check simulates the workload on the final netlist,
+       clock tree included. ``make gate-duty`` gives each enable's duty, and
+       the run record of run 51 compares the leaf buffers' activity after
+       the tree with it. ``make power-groups`` gives the power by group
+       after the tree (run 51) and on the routed chip (run 52).
+   * - R18
+     - The plan's figures did not recompute: the 88 lane-total and 35
+       position flip-flops were left out of the gated set by the plan's own
+       rule, about 40 gates cost about 1.5 mW rather than a few tenths, and
+       the history read data registers load in about 126 of 272 cycles, not
+       248.
+     - minor
+     - Estimate redone at 72 to 75 mW. The lane totals of lanes 0 to 3 and
+       4 to 7 share one gate each, since their load conditions are copies of
+       one register. The position and filled bits and the history read data
+       registers stay on ``clk``.
+     - ``make power-groups`` by group after the tree and on the routed
+       chip, against release 1.1 on the same activity.

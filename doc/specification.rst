@@ -469,7 +469,8 @@ Units
      - hub
    * - ``tap_line``
      - ``u_taps``
-     - the eight newest closed fine bins of every channel
+     - the eight newest closed fine bins of every channel, behind eight
+       clock gates
      - hub
    * - ``coarse_engine``
      - ``u_coarse``, holding ``u_h0`` and ``u_h1``
@@ -503,7 +504,7 @@ Units
 
 The SRAMs, synchronizers, reset synchronizers, clock gates and the test clock
 mux are used only through their wrappers (``acc_bank``, ``hist_ram``,
-``sync_2ff``, ``reset_sync``, ``lane_clock_gate``, ``test_clock_mux``). Each
+``sync_2ff``, ``reset_sync``, ``clock_gate``, ``test_clock_mux``). Each
 SRAM sits in its wrapper as ``u_sram``, with its BIST inputs tied off and
 its DLY inputs tied to 1.
 
@@ -758,7 +759,8 @@ scan cell that can change at any edge, so there ``rd_div`` is timed as
 ``clk`` inverted.
 
 Each lane has its own clock gate (``u_gate.u_icg``, sg13g2_slgcp_1), enabled
-as described under Pipeline. The clock gates, the test clock mux and the
+as described under Pipeline. The register groups that load rarely have clock
+gates of the same kind, described under Clock gates below. The clock gates, the test clock mux and the
 divider's buffer are instantiated kit cells. They are not marked
 dont_touch, because that stops the repair of the nets around them, so the
 placement checks hold the constraints that name the divider buffer's pin to
@@ -794,6 +796,71 @@ dont_touch.
 
 The paths of the first four rows are asynchronous. Each is bounded to 7.0 ns
 and is not checked for hold.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an instance of ``clock_gate`` (an sg13g2_slgcp_1, whose
+latch holds the enable while ``clk`` is high). The gate's enable is the load
+condition of every register behind it, so those registers have no enable
+mux, and ``scan_en`` on its test enable opens it in ``shift``. Every enable
+comes from registers through at most a few gates, and it is timed by the
+clock gating check against the gate's own clock pin, which sits above the
+registers in the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 30 32
+
+   * - Group
+     - Flip-flops
+     - Gates
+     - Enable
+   * - E2 to E4 of lane L
+     - 109 a lane
+     - ``g_lane[L].u_lane.u_gate``
+     - an update in E1 to E4 of the lane
+   * - tap line, channels L and 15 - L
+     - 64 a pair
+     - ``u_taps.g_pair[L].u_gate``, L = 0 to 7
+     - ``bin_last``
+   * - stage S counts of phase P (channels 0 to 3 and 8 to 11 in phase a,
+       the others in phase b)
+     - 8 x (S + 5)
+     - ``u_coarse.g_stage[S].g_phase[P].u_gate``, S = 0 to 6
+     - ``close_step``, ``closed[S]``, ``coarse_stage`` = S and
+       ``coarse_phase`` = P
+   * - lane totals of lanes 0 to 3 and 4 to 7
+     - 44 a gate
+     - ``u_coarse.g_total_gate[0]`` and ``[1]``
+     - ``lane_load`` or ``lane_step`` of lane 0 and lane 4, which are
+       copies of one schedule register in every lane
+   * - readout FIFO bytes and frame flags
+     - 144
+     - ``u_readout.u_fifo_gate``
+     - any byte written (``write_count`` not 0); each byte keeps its own
+       write condition
+   * - readout bank request (``ro_addr``, ``ro_frame``, ``ro_bank``,
+       ``ro_banks``)
+     - 20
+     - ``u_readout.u_request_gate``
+     - a snapshot or frame read issued
+
+The readout's sequencer state, its snapshot and frame requests, the start
+bin and the header counters load on the cycle that leaves idle or while
+idle, so they stay on ``clk``. A gate whose enable missed one of them would
+leave the register at its reset value, and every frame header after the
+first would carry a wrong start bin. The stage positions and filled flags
+(5 flip-flops a stage), the bank and history read data registers, the
+crossbar, the schedule, the bin timer, the pulse front end and the ring also
+stay on ``clk``. A gate costs about the clock power of three flip-flops, and
+these either load in most cycles or are too few to pay for one.
+
+Registers behind a gate keep their asynchronous reset. In reset every
+enable is low, and the first cycle after reset loads nothing that an
+enable mux would not have loaded. Before the clock tree is built, each gate
+is moved to the middle of its registers (``flow/hooks/pre_cts.tcl``) and
+its subtree is built below it.
 
 SRAM models by corner
 ~~~~~~~~~~~~~~~~~~~~~
