@@ -34,8 +34,9 @@ BACK_GAP = 10.0
 # channels full (0.95 to 1.0 at global route), legalization pushed lane gates up to
 # 260 um into the hub, and setup at global route was -14.5 ns (run 43); with rows
 # there it was -0.49 ns (run 45), while its wires used at most 21 % of its Metal2
-# tracks (run 36). about 380 nets cross it, and 120 um outside the halos holds 250
-# vertical tracks on each of Metal2 and Metal4.
+# tracks (run 36). 120 um outside the halos holds 250 vertical tracks on each of
+# Metal2 and Metal4; at 132.58 um, global routing took at most 303 crossing nets
+# on 176 Metal2 and 132 Metal4 tracks of 276 (run 51)
 GAP_MIN = 120.0
 
 # between the pin edges of H0 and H1, outside their halos
