@@ -196,8 +196,9 @@ gate-duty:
 
 # power by register group of one stage's database at the typical corner. the pin
 # activities are those that sign-off's power check simulates on the same netlist
-# (power/activity of a run with -D final_odb=STAGE.odb, which stops at extraction
-# before routing); with POWER_SPEF the parasitics are read instead of estimated
+# (activity/activity.tcl of signoff run --only power -D final_odb=STAGE.odb
+# --out build/signoff/power_stage, which stops at extraction before routing);
+# with POWER_SPEF the parasitics are read instead of estimated
 POWER_ODB ?= $(RESULTS)/4_cts.odb
 POWER_ACTIVITY ?= $(CURDIR)/build/signoff/power_stage/activity/activity.tcl
 POWER_SPEF ?=

@@ -74,6 +74,27 @@ the gap, against the gap's Metal2 and Metal4 tracks, and draws the guide
 length of each 10 um tile against its track length on Metal2 to Metal5. It
 fails on a database without guides.
 
+``make gate-duty`` is a report of the RTL's clock gates. It builds the
+locked testbench's workload run in Verilator with a probe bound into every
+``clock_gate`` instance, and prints each gate's enable duty over the whole
+run and over the integration window, and the total for each group. It fails
+when the run does not pass, when no gate reports, or when a gate belongs to
+no group or to two.
+
+``make power-groups`` is a report of power by group on any database of the
+flow (``POWER_ODB``, by default ``4_cts.odb``). OpenROAD reads the typical
+corner's Liberty, the functional constraints and either the placement
+estimate or ``POWER_SPEF``, sets each pin's activity from ``POWER_ACTIVITY``,
+and writes every instance's power with its kind (SRAM, pad, register, clock
+network, logic). ``scripts/power_groups.py`` sums the table by group, with
+each register group named by its instances. The activity file is the one
+that sign-off's power check writes (``activity/activity.tcl`` in its output
+folder) after simulating the workload on the same netlist. Before routing
+that is ``signoff run signoff/jinhua_corr.toml --only power -D
+final_odb=4_cts.odb --out build/signoff/power_stage``, whose power item then
+stops at extraction, since there is no routed net to extract. The report fails when no activity name matches
+the design or a table line cannot be read.
+
 The scan simulation gives every flop and latch output of the kit's cell
 models a delay of 100 ps, in a copy under ``build/checks``. At zero delay a
 flop deeper in the clock tree can take the bit that its neighbour has just
