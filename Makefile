@@ -20,7 +20,7 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
-	own-checks scan-sim xcheck pads-check bonding bench-cycles gate-duty power-groups pad-cell-drc signoff top-layer-listing views picture \
+	own-checks scan-sim xcheck pads-check bonding bench-cycles gate-duty power-groups gate-report pad-cell-drc signoff top-layer-listing views picture \
 	route-demand
 
 synth:
@@ -208,6 +208,16 @@ power-groups:
 	POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(CURDIR)/flow/constraints/func.sdc \
 		POWER_REPORT=$(POWER_TABLE) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/power_groups.tcl RUN_LOG_NAME_STEM=power_groups
 	$(PYTHON) scripts/power_groups.py $(POWER_TABLE)
+
+# clock gates after the tree at one corner: place against the registers, subtree
+# latency and slew, the gating check at the enable, and the chip's worst slack
+GATE_ODB ?= $(RESULTS)/4_cts.odb
+GATE_CORNER ?= slow
+gate-report:
+	GATE_ODB=$(GATE_ODB) GATE_SDC=$(CURDIR)/flow/constraints/func.sdc TIMING_CORNER=$(GATE_CORNER) \
+		GATE_REPORT=$(REPORTS)/gate_report_$(GATE_CORNER).txt $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/gate_report.tcl \
+		RUN_LOG_NAME_STEM=gate_report
+	cat $(REPORTS)/gate_report_$(GATE_CORNER).txt
 
 # the picture of the finished chip in the README
 picture: gds

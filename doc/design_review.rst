@@ -255,9 +255,10 @@ the rarely loaded registers behind clock gates, added items R16 to R18.
        the history read data registers load in about 126 of 272 cycles, not
        248.
      - minor
-     - Estimate redone at 72 to 75 mW. The lane totals of lanes 0 to 3 and
-       4 to 7 share one gate each, since their load conditions are copies of
-       one register. The position and filled bits and the history read data
-       registers stay on ``clk``.
+     - Estimate redone at 72 to 75 mW. The lane totals, the position and
+       filled bits and the history read data registers stay on ``clk``.
+       Lane totals behind a shared gate were tried in run 51 and cost
+       0.151 ns of setup for about 0.4 mW (specification, section Clock
+       gates).
      - ``make power-groups`` by group after the tree and on the routed
        chip, against release 1.1 on the same activity.

@@ -830,11 +830,6 @@ registers in the tree.
      - ``u_coarse.g_stage[S].g_phase[P].u_gate``, S = 0 to 6
      - ``close_step``, ``closed[S]``, ``coarse_stage`` = S and
        ``coarse_phase`` = P
-   * - lane totals of lanes 0 to 3 and 4 to 7
-     - 44 a gate
-     - ``u_coarse.g_total_gate[0]`` and ``[1]``
-     - ``lane_load`` or ``lane_step`` of lane 0 and lane 4, which are
-       copies of one schedule register in every lane
    * - readout FIFO bytes and frame flags
      - 144
      - ``u_readout.u_fifo_gate``
@@ -854,7 +849,12 @@ first would carry a wrong start bin. The stage positions and filled flags
 (5 flip-flops a stage), the bank and history read data registers, the
 crossbar, the schedule, the bin timer, the pulse front end and the ring also
 stay on ``clk``. A gate costs about the clock power of three flip-flops, and
-these either load in most cycles or are too few to pay for one.
+these either load in most cycles or are too few to pay for one. The coarse
+lane totals (11 flip-flops a lane) also stay on ``clk``. Behind two gates
+their shallow subtrees reached them 0.43 ns before the schedule register
+that starts their 6.6 ns stage-select and add path, which missed setup by
+0.151 ns at the slow corner after the tree (run 51), for a saving of about
+0.4 mW.
 
 Registers behind a gate keep their asynchronous reset. In reset every
 enable is low, and the first cycle after reset loads nothing that an

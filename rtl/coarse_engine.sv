@@ -32,7 +32,6 @@ module coarse_engine (
   logic [STAGES-1:0]      stage_filled;
   logic [11:0]            now_value [CHANNELS][STAGES];
   logic [LANES-1:0][10:0] lane_total;
-  logic [1:0]             total_gclk;
 
   logic                   hist_write;
   logic [2:0]             access_stage;
@@ -83,8 +82,10 @@ module coarse_engine (
     assign previous_count = partner ? previous[15-lane] : previous[lane];
     assign step_sum = lane_load[lane] ? 11'(newest_count) + 11'(previous_count) : total + 11'(now_operand[lane]);
 
-    always_ff @(posedge total_gclk[lane / 4]) begin
-      total <= step_sum;
+    always_ff @(posedge clk) begin
+      if (lane_load[lane] || lane_step[lane]) begin
+        total <= step_sum;
+      end
     end
 
     assign lane_total[lane] = total;
@@ -94,17 +95,6 @@ module coarse_engine (
 
     // bit 11 of a field is always written 0, so the multiplier sees 11 bits
     assign hist_operand[lane] = keep ? {1'b0, field[10:0]} : 12'd0;
-  end
-
-  // the totals load in the close steps alone. Every lane's load and step registers are copies of one
-  // schedule register, so lanes 0 to 3 share a gate on lane 0's copies and lanes 4 to 7 on lane 4's.
-  for (genvar group = 0; group < 2; group++) begin : g_total_gate
-    clock_gate u_gate (
-      .clk,
-      .enable(lane_load[4 * group] || lane_step[4 * group]),
-      .test_enable(scan_en),
-      .gclk(total_gclk[group])
-    );
   end
 
   // now values and close counters. A stage-s count stays below 15 x 2^s, so it never reaches 4,095.

@@ -16,7 +16,6 @@ GROUPS = [
     ("lanes", r"g_lane\[\d\]\.u_lane\.u_gate"),
     ("tap line", r"u_taps\.g_pair\[\d\]\.u_gate"),
     ("coarse stage counts", r"u_coarse\.g_stage\[\d\]\.g_phase\[\d\]\.u_gate"),
-    ("coarse lane totals", r"u_coarse\.g_total_gate\[\d\]\.u_gate"),
     ("readout FIFO", r"u_readout\.u_fifo_gate"),
     ("readout requests", r"u_readout\.u_request_gate"),
 ]
