@@ -66,6 +66,12 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/connect_supplies.tcl
 export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# the clock gates join the SRAMs on the tree that the builder makes for macros. with
+# 32 gates its 51 sinks in clusters of 4 took one more level than release 1.1's 27
+# (0.25 ns later at every SRAM and gate, run 52); clusters of 8, the fanout limit,
+# keep the levels. CTS_ARGS replaces the flags of the settings above, so they repeat.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_size 8
 
 # repair after the tree, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

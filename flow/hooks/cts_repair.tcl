@@ -28,6 +28,42 @@ set_false_path -to [get_ports {rd_data[*] rd_valid rd_frame}]
 # and delay cells sized in sessions of one corner go in after it (below).
 set_false_path -hold -to [all_registers -clock rd_div]
 
+# where a gated subtree's registers lie close together, the tree builder puts no
+# buffer on its upper levels, and the root buffer of each tap line gate drove 16
+# leaf buffers against the fanout limit of 8 (run 51's sign-off). such a net's loads
+# are shared, in order along x, among buffers that drive 8 each.
+set fanout_buffers 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins [lmap load $group {sta::find_pin [lindex $load 2]}]
+    set location [list [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -location $location -load_pins $pins \
+      -buffer_name u_clock_fanout -net_name clock_fanout
+    incr fanout_buffers
+  }
+  utl::info FLW 102 "[$net getName]: [llength $loads] loads shared among buffers of 8"
+}
+utl::info FLW 103 "$fanout_buffers buffers for clock nets over the fanout limit"
+
 # the tree builder places its buffers without regard to the SRAMs, and where the lane
 # channels are full, legalization moves a buffer to a free row on the far side of a
 # bank row from its sinks. the wire then goes round the bank, and in run 47 16
