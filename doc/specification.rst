@@ -862,6 +862,18 @@ enable mux would not have loaded. Before the clock tree is built, each gate
 is moved to the middle of its registers (``flow/hooks/pre_cts.tcl``) and
 its subtree is built below it.
 
+A lane's registers lie along its bank's whole pin edge, 600 to 780 um, and
+under one gate their subtree reached them up to 1 ns after the register tree
+reached the bank read data registers that feed the lane adder in every
+cycle. Before the tree, each lane gate is therefore copied by region: its
+registers are halved at the median along their longer side until no group
+spans more than 250 um or a half would hold fewer than 16 registers, and
+each group gets its own copy of the gate (``u_icg_1`` and so on) on the
+same clock, enable and test enable nets, at the group's middle. The
+function is that of one gate per lane. The tree builder puts the gates and
+the SRAMs on one tree of their own, in clusters of 8 (``CTS_ARGS`` in
+``flow/config.mk``).
+
 SRAM models by corner
 ~~~~~~~~~~~~~~~~~~~~~
 
