@@ -30,7 +30,7 @@ module coarse_engine (
   logic [STAGES-1:0]      closed;
   logic [STAGES-1:0][3:0] stage_position;
   logic [STAGES-1:0]      stage_filled;
-  logic [10:0]            now_value [CHANNELS][STAGES];
+  logic [11:0]            now_value [CHANNELS][STAGES];
   logic [LANES-1:0][10:0] lane_total;
 
   logic                   hist_write;
@@ -74,8 +74,7 @@ module coarse_engine (
     logic [11:0] field;
 
     assign partner = lane_partner[lane];
-    // bit 11 is a constant 0, so that synthesis sizes the lane multipliers for 11 bits
-    assign now_operand[lane] = {1'b0, partner ? now_value[15-lane][lane_stage[lane]] : now_value[lane][lane_stage[lane]]};
+    assign now_operand[lane] = partner ? now_value[15-lane][lane_stage[lane]] : now_value[lane][lane_stage[lane]];
 
     // A closing stage holds the sum of the two newest bins of the stage below, so the new bin of stage s is
     // taps 0 and 1 plus the old now values of stages 1 to s-1. No open-bin counts are kept.
@@ -133,7 +132,7 @@ module coarse_engine (
           end
         end
 
-        assign now_value[CHANNEL][s] = 11'(count);
+        assign now_value[CHANNEL][s] = 12'(count);
       end
     end
 
