@@ -60,18 +60,27 @@ proc ring_segment {net side} {
   utl::error FLW 50 "no $side ring segment of [$net getName]"
 }
 
-# the widest part of the span along the side that clears other nets on the layer
+# the widest part of the span along the side that clears other nets on the layer,
+# and the grid's own stripes of the same net: a strap edge 0.28 um beside a VSS
+# stripe that runs on past the ring left a notch under the TopMetal1 space of
+# 1.64 um (TM1.b, run 56). the ring itself and the straps drawn here do not block.
 proc free_span {side layer net along_low along_high across_a across_b} {
   set clearance [micron 2.0]
   set blocked {}
   lassign [side_rect $side $along_low $along_high $across_a $across_b] x1 y1 x2 y2
   foreach other [[ord::get_db_block] getNets] {
-    if {$other eq $net || [$other getSigType] ni {POWER GROUND}} {
+    if {[$other getSigType] ni {POWER GROUND}} {
       continue
     }
     foreach swire [$other getSWires] {
+      if {$other eq $net && [lsearch -exact $::pad_strap_swires [$swire getId]] >= 0} {
+        continue
+      }
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$other eq $net && [$box getWireShapeType] eq "RING"} {
           continue
         }
         if {[$box xMax] + $clearance <= $x1 || [$box xMin] - $clearance >= $x2
@@ -172,6 +181,7 @@ proc overlap {a b} {
 }
 
 set block [ord::get_db_block]
+set ::pad_strap_swires {}
 set top1 [[ord::get_db_tech] findLayer TopMetal1]
 set top2 [[ord::get_db_tech] findLayer TopMetal2]
 set minimum_span [micron 10]
@@ -225,6 +235,7 @@ foreach entry [concat $beyond $within] {
       set ring_rect [list [$ring xMin] [expr {min($low, [$ring yMin])}] [$ring xMax] [expr {max($high, [$ring yMax])}]]
     }
     set stub [odb::dbSWire_create $net ROUTED]
+    lappend ::pad_strap_swires [$stub getId]
     odb::dbSBox_create $stub [$ring getTechLayer] {*}$ring_rect STRIPE
     utl::info FLW 53 "[$net getName] ring continued on the $side side to reach [$inst getName]"
   }
@@ -239,6 +250,7 @@ foreach entry [concat $beyond $within] {
   }
 
   set swire [odb::dbSWire_create $net ROUTED]
+  lappend ::pad_strap_swires [$swire getId]
   set bus [side_rect $side {*}$span $pad_near [depth_to_coordinate $side [micron 178.0]]]
   set pieces [fingers {*}$span]
   # over the ring's width the strap is drawn whole: near a ring corner the end of
