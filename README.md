@@ -33,13 +33,13 @@ is [runs/images/021-route.png](runs/images/021-route.png).
 | Slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over | no pin over |
 | Clock tree | fanout 8, 150 ps clock slew at typical | 101.1 ps | 98.2 ps |
 | Routing | Metal1 to Metal5, no router marker | 0 markers, `top_layer` open (see Status) | the same |
-| Antennas | no violation | none | none |
+| Antennas | no violation | none; the inputs of the output pads and bond pads are not checked, since their LEF gives no ANTENNAGATEAREA | none |
 | Static IR drop | 3 % per rail | VDD 0.46 %, VSS 0.52 % | VDD 0.46 %, VSS 1.01 % |
-| LVS | every pin and port on its net | met, 26 of 26 | met |
-| Equivalence, synthesized and final netlists | proved | met | met |
-| Final netlist against the RTL | proved | met | met |
+| LVS | every pin and port on its net | 26 of 26; the SRAMs and the kit's pad, filler, corner and bond pad cells are black boxes | met |
+| Equivalence, synthesized and final netlists | proved | proved with scan_en = 0 only; scan_out not compared | met |
+| Final netlist against the RTL | proved | 14,299 of 14,307 compare points proved, with scan_en = 0 only; `e3_product[22]` of each lane on 20,000 random cycles, no difference | met |
 | Gate-level simulation | every bench run on both netlists | 22 of 22 | 22 of 22 |
-| DRC with fill | the kit's decks, density included | no marker; GatPoly 15.46 % (at least 15) | no marker |
+| DRC with fill | the kit's decks, density included | no marker outside the black boxes of the LVS row (887 Pad.fR markers inside them not counted); GatPoly 15.46 % (at least 15) | no marker |
 | Outline (locked goal) | die at most 6,583,780 um2 | 5,244,890 um2 | 6,583,780 um2 |
 | Outline of release 1.1 | die at most 5,300,000 um2, 52 % start | 2,417 x 2,170 um = 5,244,890 um2, 20.3 % less, 0.520 start | not a target |
 | Power | workload power of the final netlist | 89.7 mW | 84.3 mW |
