@@ -375,6 +375,86 @@ decided something is in this folder, named by its run number.
      - 0 markers, GatPoly 15.46 %
      - 2.31
      - 0.520
+   * - 50
+     - release 1.1 (be93a56) rebuilt on this machine, the baseline of runs 51 to 58
+     - global route
+     - -0.41 at global route after legalization
+     - -1.30
+     - +0.05 after repair
+     - 0
+     -
+     - 2.31
+     - 0.520
+   * - 51
+     - clock gates on five groups, lane totals gated (f540d0f), gap minimum 120 um
+     - sign-off without record
+     - -1.914 at sign-off
+     - -23.35
+     - +0.051
+     - 0
+     - 0 markers
+     - 2.26
+     - 0.520
+   * - 52
+     - clean checkout of ffb3089 (lane totals back on clk)
+     - detailed route, stopped
+     - -4.14 at global route after the hold repair
+     - -94.92
+     - -0.343 at global route
+     - 0
+     -
+     - 2.26
+     - 0.520
+   * - 53
+     - run 52's placement, macro clusters of 8, lane gates in slices
+     - global route
+     - -1.138 in the repair
+     - -9.2
+     -
+     - 0
+     -
+     - 2.26
+     - 0.520
+   * - 54
+     - run 52's placement, macro clusters of 8, lane gates halved by region
+     - global route
+     - -0.39 at global route after legalization
+     - -1.63
+     - +0.050 after repair
+     - 0
+     -
+     - 2.26
+     - 0.520
+   * - 55
+     - run 52's placement, one lane gate, register tree root delayed
+     - global route, stopped
+     - +0.051 in the repair
+     -
+     - -1.379 at global route
+     - 0
+     -
+     - 2.26
+     - 0.520
+   * - 56
+     - clean checkout of 5761530
+     - sign-off
+     - -0.141 at sign-off
+     - -0.182
+     - +0.005
+     - 0
+     - 1 TM1.b marker
+     - 2.26
+     - 0.520
+   * - 57
+     - clean checkout of 6fa090c (11-bit now values)
+     - global route, stopped
+     - -2.212 in the repair
+     - -39.1
+     -
+     - 0
+     -
+     - 2.26
+     - 0.520
 
 Records
 -------
@@ -456,3 +536,16 @@ Records
   ends with ``SIGNOFF OPEN`` on the routing tool row alone: setup
   +0.052 ns, hold +0.057 ns, clock slew 101.1 ps, GatPoly 15.46 %. The
   before-and-after table against release 1.0 is there.
+- `Runs 50 and 51 <051-clock-gates.rst>`_: the rarely loaded registers
+  behind clock gates. The enable duties over the workload (tap line 0.367 %,
+  stage counts 0.051 %, FIFO 6.29 %), power by group after the tree
+  (71.36 mW against release 1.1's 89.49 mW on the same method), and the
+  gap minimum of 120 um that keeps the 52 % start.
+- `Runs 51 to 55 <052-gated-tree.rst>`_: run 51 routed to -1.914 ns; the
+  gates deepened the tree for SRAMs and gates and late lane subtrees
+  fought the hold repair (run 52). Lane gates copied by region and macro
+  clusters of 8 brought global route back to release 1.1's -0.39 ns (run 54).
+- `Runs 56 to 58 <056-release-1.2-candidates.rst>`_: run 56 signed off at
+  71.27 mW with two endpoints short (-0.141 ns, the coarse lane totals) and
+  one TM1.b marker; the 11-bit now values of run 57 made the tree worse;
+  run 58 has the one-hot stage select and the pad strap fix.
