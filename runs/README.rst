@@ -307,6 +307,7 @@ decided something is in this folder, named by its run number.
      - 3e35856 with the operand and product registers held at their banks (committed as 4a1f3da), routed at 8 threads from its global route
      - detailed routing, repair after routing
      - -14.546 at global route after legalization; -16.634 before the repair after routing
+     - not recorded
      - +0.052 before the repair after routing
      - 0
      - 0 router markers; 1 antenna net left
@@ -316,6 +317,7 @@ decided something is in this folder, named by its run number.
      - clean checkout of 4a1f3da through ``make signoff``, stopped in detailed routing
      - detailed routing
      - -14.546 at global route after legalization (lane channels full)
+     - not recorded
      - +0.024 at global route
      - 0
      -
@@ -325,6 +327,7 @@ decided something is in this folder, named by its run number.
      - rows in the gap, registers held
      - global route
      - -1.902 at global route after legalization
+     - not recorded
      - +0.051 at global route
      - 0
      -
@@ -334,6 +337,7 @@ decided something is in this folder, named by its run number.
      - rows in the gap, no registers held (commit ed92a36)
      - global route
      - -0.491 at global route after legalization
+     - not recorded
      - +0.020 at global route
      - 0
      -
@@ -343,6 +347,7 @@ decided something is in this folder, named by its run number.
      - rows in the gap, registers held, placement density 0.65
      - global route
      - -0.573 at global route after legalization
+     - not recorded
      - +0.028 at global route
      - 0
      -
@@ -352,6 +357,7 @@ decided something is in this folder, named by its run number.
      - clean checkout of ed92a36 through ``make signoff``
      - sign-off
      - +0.116 setup at sign-off; -0.126 before the repair after routing
+     - not recorded
      - -0.055 at sign-off (readout output stage); +0.054 in the flow
      - 0
      - 0 router markers; 1 GFil.g density marker
@@ -361,6 +367,7 @@ decided something is in this folder, named by its run number.
      - run 47's placement, clock tree and routing with commit 79d8c2a's tree step
      - detailed route
      - -0.411 at global route after legalization; +0.038 before the repair after routing, +0.052 after
+     - not recorded
      - -0.038 at global route; +0.057 after the repair after routing
      - 0
      - 0 router markers
@@ -370,6 +377,7 @@ decided something is in this folder, named by its run number.
      - clean checkout of 79d8c2a (release 1.1) through ``make signoff``
      - sign-off, release run
      - +0.052 setup at sign-off
+     - not recorded
      - +0.057 at sign-off
      - 0
      - 0 markers, GatPoly 15.46 %
