@@ -60,6 +60,41 @@ gives the before-and-after table against release 1.0, and the sign-off
 figures are in [runs/signoff.csv](runs/signoff.csv). Run 21 is the same for
 commit 851819e ([record](runs/021-release-1.0.rst)).
 
+## Release 1.2 in progress
+
+Release 1.2 puts the registers that load rarely behind clock gates, with
+the function, testbench, schedule and ports of release 1.1: the tap line
+(8 gates), the coarse stage counts (14 gates), the readout FIFO and its
+bank request registers (1 gate each). Over the workload their enables are
+open in 0.367 %, 0.051 %, 6.29 % and 6.28 % of the cycles (`make
+gate-duty`). Before the tree each lane gate is copied by region, and the
+tree builder groups the gates and SRAMs in clusters of 8. The
+[specification](doc/specification.rst), section Clock gates, gives the
+groups, enables and placement.
+
+| Target | Limit | Run 56, clean checkout of 5761530 | Release 1.1, run 49 |
+|---|---|---|---|
+| Power at the sustained workload | at most 76 mW (goal of this release) | 71.27 mW: clock network 18.77, registers 11.37, logic 2.29, SRAMs 25.84, pads 13.01 | 89.71 mW |
+| Setup, slow corner, both modes | not negative | -0.141 ns on 2 of 8,132 endpoints, the coarse lane totals of lanes 1 and 4 | +0.052 ns |
+| Hold | not negative | +0.005 ns | +0.057 ns |
+| Clock gating checks of every gate | not negative | met in both modes (slack check); after the tree at least 2.017 ns setup and 1.529 ns hold at the enables (`make gate-report`) | lane gates only |
+| Clock slew at typical | 150 ps | 114.4 ps | 101.1 ps |
+| Slew, capacitance, fanout | Liberty's, fanout 8 | no pin over | no pin over |
+| Static IR drop | 3 % per rail | VDD 0.386 %, VSS 0.395 % | 0.46 %, 0.52 % |
+| DRC with fill | no marker | 1 TM1.b marker, at a pad strap beside a grid stripe (fixed in 5f676fe) | no marker |
+| Final netlist against the RTL | proved | every compare point proved, with scan_en = 0 only | 14,299 of 14,307 |
+| LVS, antennas, equivalence, gate-level simulation, bench, coverage, mutants | as release 1.1 | passed, with the notes of the release 1.1 table | passed |
+| Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | 5 |
+| Die | at most 5,300,000 um2, 52 % start | 2,382 x 2,170 um = 5,168,940 um2, 0.520 | 5,244,890 um2 |
+| Cells | at most 62,000 | 22,027 synthesized, 31,443 placed | 24,868, 33,709 |
+
+Run 56 ended with `SIGNOFF FAIL` on the setup and DRC items; its
+[record](runs/056-release-1.2-candidates.rst) gives the paths. Run 58 is
+a clean checkout of the next candidate, with the coarse stage select
+one-hot and the pad strap fix. Power by group after the tree and on the
+routed chip, against release 1.1 on the same activity, is in the run
+records of [runs 50 and 51](runs/051-clock-gates.rst) and runs 56 to 58.
+
 ## Release and status
 
 Release 1.1 is commit 79d8c2a: the same RTL and targets as release 1.0 in
@@ -84,6 +119,10 @@ routing tool row, both outline goals, the [own checks](doc/checks.rst), the
 bonding plan, the hand-off views and the [integration
 notes](doc/integration.rst).
 
+Open: release 1.2, whose power goal run 56 met and whose setup and DRC
+items it did not (section Release 1.2 in progress). Release 1.1 remains
+the signed-off release.
+
 Open, in [`signoff/pending`](signoff/pending):
 
 - `jinhua_corr:routing:top_layer`, a `tool:` row, tried again in run 49
@@ -97,7 +136,7 @@ Open, in [`signoff/pending`](signoff/pending):
 Known weaknesses that fail no check are listed in the integration notes:
 among them a setup margin of +0.052 ns (0.7 % of the period) on a lane
 multiplier path. The [design review](doc/design_review.rst) gives its items
-R13 to R15. The [runs](runs/README.rst) table indexes every run and its
+R13 to R18. The [runs](runs/README.rst) table indexes every run and its
 record.
 
 ## Building and checking
@@ -119,6 +158,9 @@ folders of the repository.
 | `make bonding` | the bonding plan and diagram from the routed database (integration notes, section Bonding plan) |
 | `make views` | hand-off views into `build/views` with a manifest (integration notes, section Hand-off views) |
 | `make route-demand` | nets across the gap and a picture of the global-route demand, from `5_1_grt.odb` |
+| `make gate-duty` | each clock gate's enable duty over the workload, from the RTL |
+| `make gate-report` | each clock gate's place, subtree latency and slew and gating check after the tree, at one corner |
+| `make power-groups` | power by register group of a database with the sign-off simulation's activity (own checks, section Checks) |
 | `make pad-cell-drc` | the kit's DRC with recommended rules on one of each I/O cell type with its bond pad, placed as in the ring |
 | `make final ROUTE_ECO=0` | the flow without the repair after detailed routing |
 | `/usr/bin/python3 -m pytest tests` | the model's tests, with the Debian Python that has `python3-pytest` |
