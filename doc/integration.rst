@@ -115,7 +115,7 @@ west along the north side.
 
 Every pad carries one 70 x 70 um bond pad (``bondpad_70x70``) on its outer
 edge, centred on the pad and 105 um inside the die edge. The bond pad pitch
-is 85 um on the west and east sides and 96.6 um on the south and north
+is 85 um on the west and east sides and 96.8 um on the south and north
 sides, where the pad positions are rounded down to whole micrometres, so
 that neighbouring bond pads there are 96 or 97 um apart. The eight empty
 sites beside the notch (east sites 13 to 16 and north sites 13 to 16, leads
@@ -126,7 +126,7 @@ revision. The readout pads take south sites 4 to 14 (leads 22 to 32), with
 specification, section Floorplan, gives the pad of every site.
 
 The bonding plan below gives the bond pad centre of every lead in um from the
-die origin, the lower left corner of the 2,379 x 2,170 um die. ``make
+die origin, the lower left corner of the 2,382 x 2,170 um die. ``make
 bonding`` writes it from the routed database (``FINAL_ODB``), together with
 the same rows as ``build/bonding/bonding_plan.csv`` for the package drawing,
 and draws the diagram. The net of a signal pad is the net on its ``pad`` pin,
@@ -317,8 +317,8 @@ Notch and empty sites
 
 The northeast corner of the core is reserved for the bias and quench-monitor
 block of a later revision (specification, section Floorplan). In die
-coordinates it runs from (1,426.08, 1,228.50) to (1,978.56, 1,799.28) um, so
-it is 552.48 um wide and 570.78 um high. It holds none of the chip's cells,
+coordinates it runs from (1,428.00, 1,228.50) to (1,981.44, 1,799.28) um, so
+it is 553.44 um wide and 570.78 um high. It holds none of the chip's cells,
 signal wires or supply straps. The flow covers it with a placement blockage
 and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
 and in the routed database of run 49 (commit 79d8c2a) the floorplan check
@@ -338,8 +338,8 @@ drawn over it as over the rest of the die.
      - y = 1,228.50 to 1,799.28 um
    * - North
      - 13 to 16
-     - x = 1,487 to 1,857 um
-     - x = 1,426.08 to 1,978.56 um
+     - x = 1,489 to 1,860 um
+     - x = 1,428.00 to 1,981.44 um
 
 Between the notch and these sites no signal wire runs. The core supply ring
 (TopMetal1 and TopMetal2, 10 um wide) passes 4.5 to 26.5 um outside the

@@ -274,12 +274,6 @@ operand.
      - the bank samples address and sum on port B
      - bank
 
-Each lane's copy of the coarse stage select is registered one-hot (7
-bits), so that the select of the stage's now value, which feeds both the
-lane operand and the running total of a closing stage, needs no decoder.
-In a load slot no bit is set and the select reads 0, which the load does
-not use.
-
 The tap register to bank write distance is five cycles on every lane. E6 is
 held in reserve for one more wire register on the farthest lanes, which would
 move every lane's write to E6. The history SRAM read for a coarse slot is
@@ -568,22 +562,22 @@ corners of the placed macros in die coordinates.
      - above the readout strip
      - MX
      - north, channel S
-     - (400.32, 428.24), (1,275.73, 428.24)
+     - (400.32, 428.24), (1,278.61, 428.24)
    * - B2, B3
      - across channel S from B0, B1
      - R0
      - south, channel S
-     - (400.32, 686.42), (1,275.73, 686.42)
+     - (400.32, 686.41), (1,278.61, 686.41)
    * - B6, B7
      - back to back with B2, B3, 10 um from them
      - MX
      - north, channel N
-     - (400.32, 833.39), (1,275.73, 833.39)
+     - (400.32, 833.38), (1,278.61, 833.38)
    * - B4, B5
      - across channel N from B6, B7, up to the level of the notch
      - R0
      - south, channel N
-     - (400.32, 1,091.53), (1,275.73, 1,091.53)
+     - (400.32, 1,091.53), (1,278.61, 1,091.53)
    * - H0
      - west arm, back to back with B4, 10 um from it
      - MX
@@ -639,11 +633,11 @@ a net between the hub, the two channels and the readout strip passes the
 bank rows through the gap, over a bank, or through the margin between the
 core and the west or east pad cells. The gap carries the crossbar's operands
 and the lane controls from the hub to both channels, and the read data from
-the lanes to the readout. Outside the halos it is 132.58 um wide and has
-276 vertical tracks on each of Metal2 and Metal4 at the 0.48 um track
+the lanes to the readout. Outside the halos it is 135.46 um wide and has
+282 vertical tracks on each of Metal2 and Metal4 at the 0.48 um track
 pitch. At global route the nets across it took at most 176 Metal2 and 132
-Metal4 tracks of 276 in run 51, whose gap was also 132.58 um wide outside
-the halos, and at most 76 Metal2 tracks of 356 in release 1.1 (run 36).
+Metal4 tracks of 276 in run 51, whose gap was 132.58 um wide outside the
+halos, and at most 76 Metal2 tracks of 356 in release 1.1 (run 36).
 
 The gap has rows. Kept free of cells, it left the lane channels, closed
 between two bank rows, with no room beside them: they filled to 0.95 to 1.0
@@ -699,14 +693,14 @@ core ring crosses on TopMetal1 and TopMetal2 only. Like every asynchronous
 input they are held to the 7.0 ns bound given under Clocks.
 
 The readout pads lie around ``rd_clk`` in the middle of the south side. The
-``rd_clk`` pad (x = 1,101 to 1,181 um) faces the gap, through which the read
+``rd_clk`` pad (x = 1,102 to 1,182 um) faces the gap, through which the read
 data of both bank columns reach the readout strip, and the floorplan script
 fails when the pad's centre is more than one site pitch from the centre of
 the gap. Clock, reset, GATE and the ring pins are on the east side below the
 notch. The bank rows reach the east core edge, so the nets of the east pads
 enter the core through the east ends of the readout strip and the two
 channels, or cross the banks on Metal5. The empty sites of the east side
-(y = 1,342 to 1,677 um) and of the north side (x = 1,487 to 1,857 um) face
+(y = 1,342 to 1,677 um) and of the north side (x = 1,489 to 1,860 um) face
 the notch, and the test pins are on the north side west of the notch, facing
 the hub.
 
@@ -1029,25 +1023,25 @@ Height under the notch
    channel) leave 200.18 um. That height is shared between the readout strip
    and the two lane channels in proportion to their cell areas, so that all
    three start at one utilization across the core width. Their cells take
-   38,690 + 84,514 + 84,465 = 207,669 um^2, so the readout gets
-   38,690 x 200.18 / 207,669 = 37.29 um, rounded up to ten rows (37.80 um),
+   38,738 + 85,081 + 85,070 = 208,889 um^2, so the readout gets
+   38,738 x 200.18 / 208,889 = 37.12 um, rounded up to ten rows (37.80 um),
    and the strip is 57.80 um high with the halo of B0 and B1. The other
    162.38 um is divided in the ratio of the cells of lanes 0 to 3
-   (84,514 um^2) to those of lanes 4 to 7 (84,465 um^2), 81.21 um to
-   81.17 um. With a halo on each side, channel S is 121.21 um between the
-   bank edges and channel N 121.17 um. Both are above the minimum of
+   (85,081 um^2) to those of lanes 4 to 7 (85,070 um^2), 81.20 um to
+   81.18 um. With a halo on each side, channel S is 121.20 um between the
+   bank edges and channel N 121.18 um. Both are above the minimum of
    2 x 20 + 4 x 3.78 = 55.12 um, two halos and four rows.
 
 Core width
    The width is the smallest multiple of the 0.48 um site at which the area
    outside the SRAMs, their halos and the notch holds the cells at 52 %. The
-   synthesized netlist gives 19,910 cells of 416,223 um^2, with every flop
+   synthesized netlist gives 20,564 cells of 418,012 um^2, with every flop
    counted as its scan flop, without the synthesis buffers that the
    floorplan removes, and with a tie cell for every tied pin. At 52 % they
-   need 800,428 um^2. A width of 1,578.24 um leaves 800,477 um^2, a
-   utilization of 0.520, while one site less leaves 800,055 um^2. The notch
-   is then 552.48 x 570.78 um. At this width the bank columns leave a gap of
-   1,578.24 - 2 x 702.83 = 172.58 um, or 132.58 um outside the halos, above
+   need 803,870 um^2. A width of 1,581.12 um leaves 804,063 um^2, a
+   utilization of 0.520, while one site less leaves 803,377 um^2. The notch
+   is then 553.44 x 570.78 um. At this width the bank columns leave a gap of
+   1,581.12 - 2 x 702.83 = 175.46 um, or 135.46 um outside the halos, above
    the minimum of 120 um. The halos of H0 and H1 are 283.22 um apart, above
    the minimum of 40 um, so the macros fit without widening the core.
 
@@ -1062,15 +1056,15 @@ Die
    the repair at global route ended 0.24 ns worse (run 38), as the run
    record "Runs 22 to 38: the release 1.1 outline at placement and global
    route" gives. The core's west edge is at 400.32 um, the 320 + 80 = 400 um
-   margin rounded up to the site, so the die is 400.32 + 1,578.24 + 400 =
-   2,378.56 um wide, rounded up to 2,379 um, and the east margin is
-   400.44 um. The die is 2,379 x 2,170 um, or 5,162,430 um^2. The south and
-   north sides space their 18 sites over the 2,379 - 640 = 1,739 um between
-   the corner cells, at a pitch of 96.6 um.
+   margin rounded up to the site, so the die is 400.32 + 1,581.12 + 400 =
+   2,381.44 um wide, rounded up to 2,382 um, and the east margin is
+   400.56 um. The die is 2,382 x 2,170 um, or 5,168,940 um^2. The south and
+   north sides space their 18 sites over the 2,382 - 640 = 1,742 um between
+   the corner cells, at a pitch of 96.8 um.
 
 The figures above and in the table below are those that the floorplan script
 derives from the synthesized netlist of release 1.2, here that of commit
-5344337 (run 58). The free area of a region excludes the SRAMs, their halos
+ffb3089 (run 52). The free area of a region excludes the SRAMs, their halos
 and the notch.
 
 .. list-table:: Regions at the start of placement
@@ -1081,28 +1075,28 @@ and the notch.
      - Cell area (um^2)
      - Utilization
    * - hub
-     - 397,323
-     - 208,553
+     - 398,438
+     - 209,123
      - 0.525
    * - channel S
-     - 128,169
-     - 84,514
-     - 0.659
+     - 128,387
+     - 85,081
+     - 0.663
    * - channel N
-     - 128,106
-     - 84,465
-     - 0.659
+     - 128,355
+     - 85,070
+     - 0.663
    * - gap
-     - 87,222
+     - 89,116
      - none
      - 0
    * - readout strip
-     - 59,657
-     - 38,690
-     - 0.649
+     - 59,766
+     - 38,738
+     - 0.648
    * - core
-     - 800,477
-     - 416,223
+     - 804,063
+     - 418,012
      - 0.520
 
 The gap counts in the free area of the core and has no units of its own, so
@@ -1110,7 +1104,7 @@ every other region starts above 52 %, and the gap takes what spreads from
 the channels and the hub. The readout strip starts a little below the
 channels because its height is rounded up to whole rows. Global placement
 spreads the cells to a target density of 0.72, because at 0.62 it pushed
-lane logic out of the channels, which start at 0.659 between two bank rows
+lane logic out of the channels, which start at 0.663 between two bank rows
 (0.649 in release 1.1), into the hub, the notch and the other channel (runs
 22 to 36 of the run record "Runs 22 to 38: the release 1.1 outline at
 placement and global route").
@@ -1122,7 +1116,6 @@ north pads held no cells. Release 1.1 makes the core as tall as the ring
 allows and recovers that band, so its die of 2,417 x 2,170 um
 (5,244,890 um^2) is 20 % smaller than the 6,583,780 um^2 of release 1.0.
 Release 1.2 keeps that arrangement. Its clock gates removed the enable
-muxes, and the one-hot stage select of the coarse lane totals changed the
-count too, so the cells fell from 23,007 (440,785 um^2) to 19,910
-(416,223 um^2) and the core narrowed from 1,616.64 um to 1,578.24 um. The
-die of 5,162,430 um^2 is 22 % smaller than that of release 1.0.
+muxes, so the cells fell from 23,007 (440,785 um^2) to 20,564
+(418,012 um^2) and the core narrowed from 1,616.64 um to 1,581.12 um. The
+die of 5,168,940 um^2 is 21 % smaller than that of release 1.0.
