@@ -7,7 +7,7 @@ reads the byte stream of each chip with its own receiver. The pins and their
 timing are given in the Jinhua-CORR interface.
 
 These notes give the pad ring and outline of release 1.2, whose rarely
-loaded registers are behind clock gates, on a 2,379 x 2,170 um die. Release
+loaded registers are behind clock gates, on a 2,382 x 2,170 um die. Release
 1.2 is not yet signed off, so the measured figures (power, drop, readout
 margins, weaknesses, views) are still those of release 1.1 (run 49, commit
 79d8c2a, on a 2,417 x 2,170 um die) unless a table names a later run.

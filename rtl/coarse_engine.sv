@@ -14,7 +14,7 @@ module coarse_engine (
   input  logic [2:0]           coarse_stage,
   input  logic                 close_step,
   input  logic [7:0]           lane_partner,
-  input  logic [7:0][6:0]      lane_stage,
+  input  logic [7:0][2:0]      lane_stage,
   input  logic [7:0]           lane_load,
   input  logic [7:0]           lane_step,
   output logic [7:0][11:0]     now_operand,
@@ -74,21 +74,7 @@ module coarse_engine (
     logic [11:0] field;
 
     assign partner = lane_partner[lane];
-    logic [11:0] own_value;
-    logic [11:0] partner_value;
-
-    // the stage comes one-hot from the schedule, so the select needs no decoder; in a load
-    // slot no bit is set and the operand, which the load does not use, reads 0
-    always_comb begin
-      own_value = '0;
-      partner_value = '0;
-      for (int s = 0; s < STAGES; s++) begin
-        own_value |= lane_stage[lane][s] ? now_value[lane][s] : 12'd0;
-        partner_value |= lane_stage[lane][s] ? now_value[15-lane][s] : 12'd0;
-      end
-    end
-
-    assign now_operand[lane] = partner ? partner_value : own_value;
+    assign now_operand[lane] = partner ? now_value[15-lane][lane_stage[lane]] : now_value[lane][lane_stage[lane]];
 
     // A closing stage holds the sum of the two newest bins of the stage below, so the new bin of stage s is
     // taps 0 and 1 plus the old now values of stages 1 to s-1. No open-bin counts are kept.

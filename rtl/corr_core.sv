@@ -59,7 +59,7 @@ module corr_core #(
   logic [LANES-1:0][2:0]        lane_tap;
   logic [LANES-1:0][3:0]        lane_undelayed;
   logic [LANES-1:0]             lane_partner;
-  logic [LANES-1:0][6:0]        lane_stage;
+  logic [LANES-1:0][2:0]        lane_stage;
   logic [LANES-1:0]             lane_load;
   logic [LANES-1:0]             lane_step;
   logic [LANES-1:0][11:0]       now_operand;

@@ -20,7 +20,7 @@ module update_schedule #(
   output logic [LANES-1:0][2:0] lane_tap,
   output logic [LANES-1:0][3:0] lane_undelayed,
   output logic [LANES-1:0]      lane_partner,
-  output logic [LANES-1:0][6:0] lane_stage,
+  output logic [LANES-1:0][2:0] lane_stage,
   output logic [LANES-1:0]      lane_load,
   output logic [LANES-1:0]      lane_step
 );
@@ -176,7 +176,7 @@ module update_schedule #(
       lane_tap[lane] <= next_tap;
       lane_undelayed[lane] <= next_fine ? (next_index[3] ? PARTNER : OWN) : cross_channel;
       lane_partner[lane] <= next_coarse_phase ^ (lane >= 4);
-      lane_stage[lane] <= 7'(1) << next_coarse_stage;
+      lane_stage[lane] <= next_coarse_stage;
     end
   end
 
