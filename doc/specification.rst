@@ -1064,7 +1064,7 @@ Die
 
 The figures above and in the table below are those that the floorplan script
 derives from the synthesized netlist of release 1.2, here that of commit
-ffb3089 (run 52). The free area of a region excludes the SRAMs, their halos
+5761530 (run 56). The free area of a region excludes the SRAMs, their halos
 and the notch.
 
 .. list-table:: Regions at the start of placement
