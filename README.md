@@ -89,11 +89,18 @@ groups, enables and placement.
 | Cells | at most 62,000 | 22,027 synthesized, 31,443 placed | 24,868, 33,709 |
 
 Run 56 ended with `SIGNOFF FAIL` on the setup and DRC items; its
-[record](runs/056-release-1.2-candidates.rst) gives the paths. Run 58 is
-a clean checkout of the next candidate, with the coarse stage select
-one-hot and the pad strap fix. Power by group after the tree and on the
-routed chip, against release 1.1 on the same activity, is in the run
-records of [runs 50 and 51](runs/051-clock-gates.rst) and runs 56 to 58.
+[record](runs/056-release-1.2-candidates.rst) gives the paths. The DRC
+marker is fixed in the pad strap hook (5f676fe), which the current commit
+carries on top of run 56's flow, but no whole run of the current commit
+has been made. The setup miss is on the path from the schedule's stage
+select through the now value select and the 11-bit adder into the coarse
+lane totals. Two RTL changes of the same function aimed at it, 11-bit now
+values (run 57) and a one-hot stage select (run 58), sped that path up on
+the synthesized netlist but made the lane multipliers worse after
+placement, so both are reverted. Power by group after the tree and on
+the routed chip, against release 1.1 on the same activity, is in the run
+records of [runs 50 and 51](runs/051-clock-gates.rst) and
+[runs 56 to 58](runs/056-release-1.2-candidates.rst).
 
 ## Release and status
 
