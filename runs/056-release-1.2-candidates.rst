@@ -119,4 +119,24 @@ multiplier's operand bit 11 is a constant 0 and the canonicalization hook
 goes, but the check of the synthesized netlist against the RTL then
 leaves 121 of 14,379 compare points, middle bits of ``e3_product``, on
 20,000 random cycles, with or without the hook. The run also carries the
-pad strap fix of 5f676fe.
+pad strap fix of 5f676fe, on a floorplan of 2,379 x 2,170 um (19,910
+cells).
+
+The tree step copied the lane gates as in run 56 and put 40 delay cells on
+the ``rd_div`` registers. Global route had no overflow (2,311,560 um); its
+repair ended at -0.389 ns with 203 hold buffers, and its report after
+legalization read -0.77 ns on lane 2's multiplier (``e2_a[10]`` to
+``e3_product[21]``), against -0.43 ns in run 56. The repair after routing
+read:
+
+.. code-block:: text
+
+   [INFO FLW-0081] eco_before: setup -0.655 ns, hold 0.003 ns, 19 slew and 15 capacitance violators
+   [INFO FLW-0081] eco_after_0: setup -0.545 ns, hold 0.029 ns, 14 slew and 14 capacitance violators
+
+The one-hot select is not kept (commit 98ca70a returns to 5761530's RTL
+with the pad strap fix). What limits setup in release 1.2 is the pair of
+paths that runs 56 to 58 trade against each other: the coarse lane
+totals' stage select and add, and the lane multipliers, both at about 6.4
+ns of cells in the 6.76 ns that the period leaves after setup time and
+uncertainty.
