@@ -137,9 +137,9 @@ nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
 name. The table and the diagram give the plan of the routed database of
-run 47 (commit ed92a36); ``make bonding`` on release 1.1's database (run
-49, commit 79d8c2a) wrote them again without a change. The plan of release
-1.0 is in that release's commit, 851819e.
+run 56 (commit 5761530), whose pad ring the current commit keeps. The
+plans of release 1.1 (2,417 um die) and release 1.0 are in those
+releases' commits, 79d8c2a and 851819e.
 
 .. include:: bonding_table.rst
 
