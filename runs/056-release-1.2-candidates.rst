@@ -133,6 +133,8 @@ read:
 
    [INFO FLW-0081] eco_before: setup -0.655 ns, hold 0.003 ns, 19 slew and 15 capacitance violators
    [INFO FLW-0081] eco_after_0: setup -0.545 ns, hold 0.029 ns, 14 slew and 14 capacitance violators
+   [INFO FLW-0081] eco_after_1: setup -0.654 ns, hold 0.029 ns, 14 slew and 14 capacitance violators
+   [INFO FLW-0081] eco_after_2: setup -0.408 ns, hold 0.029 ns, 14 slew and 14 capacitance violators
 
 The one-hot select is not kept (commit 98ca70a returns to 5761530's RTL
 with the pad strap fix). What limits setup in release 1.2 is the pair of

@@ -466,9 +466,9 @@ decided something is in this folder, named by its run number.
    * - 58
      - clean checkout of 5344337 (one-hot stage select, pad strap fix)
      - repair after routing
-     - -0.77 at global route after legalization; -0.655 before the repair after routing, -0.545 after its first round
+     - -0.77 at global route after legalization; -0.655 before the repair after routing, -0.408 after it
      - -11.32 at global route
-     - +0.029 after the first round
+     - +0.029 after the repair after routing
      - 0
      - 0 router markers
      - 2.26
