@@ -87,6 +87,7 @@ groups, enables and placement.
 | Tap register to write of the farthest bank | at most 6 cycles | 5 on every bank | 5 |
 | Die | at most 5,300,000 um2, 52 % start | 2,382 x 2,170 um = 5,168,940 um2, 0.520 | 5,244,890 um2 |
 | Cells | at most 62,000 | 22,027 synthesized, 31,443 placed | 24,868, 33,709 |
+| CI | `.ci/run` passes | passed on a clean clone of a72dd3c (5761530's flow with the pad strap fix) in 8 min 33 s, with `CI_FUNCTION_JOBS=4 CI_FLOW_CORES=2` beside a 9-thread flow run | 5 min 11 s |
 
 Run 56 ended with `SIGNOFF FAIL` on the setup and DRC items; its
 [record](runs/056-release-1.2-candidates.rst) gives the paths. The DRC
