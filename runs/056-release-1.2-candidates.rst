@@ -136,6 +136,13 @@ read:
    [INFO FLW-0081] eco_after_1: setup -0.654 ns, hold 0.029 ns, 14 slew and 14 capacitance violators
    [INFO FLW-0081] eco_after_2: setup -0.408 ns, hold 0.029 ns, 14 slew and 14 capacitance violators
 
+Sign-off then ended with ``SIGNOFF FAIL``, 27 checks passed: setup
+-0.408 ns on 3 of 8,196 endpoints, again the coarse lane totals (lane 5,
+from ``lane_stage[38]``), and the routing tool row open. The DRC passed (3
+of 3 items), so the pad strap fix of 5f676fe left no TM1.b marker on this
+floorplan. Power was 71.57 mW. The own checks that follow sign-off were
+not run, since the run was stopped there.
+
 The one-hot select is not kept (commit 98ca70a returns to 5761530's RTL
 with the pad strap fix). What limits setup in release 1.2 is the pair of
 paths that runs 56 to 58 trade against each other: the coarse lane

@@ -465,12 +465,12 @@ decided something is in this folder, named by its run number.
      - 0.520
    * - 58
      - clean checkout of 5344337 (one-hot stage select, pad strap fix)
-     - repair after routing
-     - -0.77 at global route after legalization; -0.655 before the repair after routing, -0.408 after it
-     - -11.32 at global route
+     - sign-off, stopped before the own checks
+     - -0.408 at sign-off (lane 5's total[10]); -0.77 at global route after legalization
+     - -0.528
      - +0.029 after the repair after routing
      - 0
-     - 0 router markers
+     - 0 markers
      - 2.26
      - 0.520
 

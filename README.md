@@ -92,13 +92,14 @@ groups, enables and placement.
 Run 56 ended with `SIGNOFF FAIL` on the setup and DRC items; its
 [record](runs/056-release-1.2-candidates.rst) gives the paths. The DRC
 marker is fixed in the pad strap hook (5f676fe), which the current commit
-carries on top of run 56's flow, but no whole run of the current commit
-has been made. The setup miss is on the path from the schedule's stage
+carries on top of run 56's flow; run 58, which had that fix on its own
+floorplan, passed the DRC, but no whole run of the current commit has been
+made. The setup miss is on the path from the schedule's stage
 select through the now value select and the 11-bit adder into the coarse
 lane totals. Two RTL changes of the same function aimed at it, 11-bit now
-values (run 57) and a one-hot stage select (run 58), sped that path up on
-the synthesized netlist but made the lane multipliers worse after
-placement, so both are reverted. Power by group after the tree and on
+values (run 57) and a one-hot stage select (run 58, -0.408 ns at
+sign-off, again on the totals), sped that path up on the synthesized
+netlist but not in the routed chip, so both are reverted. Power by group after the tree and on
 the routed chip, against release 1.1 on the same activity, is in the run
 records of [runs 50 and 51](runs/051-clock-gates.rst) and
 [runs 56 to 58](runs/056-release-1.2-candidates.rst).
