@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/acc_bank.sv",
     "rtl/hist_ram.sv",
+    "rtl/prefix_adder.sv",
     "rtl/pulse_front.sv",
     "rtl/bin_timer.sv",
     "rtl/tap_line.sv",

@@ -69,6 +69,7 @@ module coarse_engine (
     logic        partner;
     logic [3:0]  newest_count;
     logic [3:0]  previous_count;
+    logic [10:0] closing_sum;
     logic [10:0] step_sum;
     logic [10:0] total;
     logic [11:0] field;
@@ -80,7 +81,17 @@ module coarse_engine (
     // taps 0 and 1 plus the old now values of stages 1 to s-1. No open-bin counts are kept.
     assign newest_count = partner ? newest[15-lane] : newest[lane];
     assign previous_count = partner ? previous[15-lane] : previous[lane];
-    assign step_sum = lane_load[lane] ? 11'(newest_count) + 11'(previous_count) : total + 11'(now_operand[lane]);
+    // the now value comes through the stage select late in the cycle, so its sum has a prefix adder
+    prefix_adder #(.WIDTH(11)) u_closing_add (
+      .a(total),
+      .b(now_operand[lane][10:0]),
+      .sum(closing_sum)
+    );
+
+    assign step_sum = lane_load[lane] ? 11'(newest_count) + 11'(previous_count) : closing_sum;
+
+    // the adder's own structure against the plain sum, in every cycle and not only in the closing steps
+    assert property (@(posedge clk) disable iff (!rst_n) closing_sum == total + 11'(now_operand[lane]));
 
     always_ff @(posedge clk) begin
       if (lane_load[lane] || lane_step[lane]) begin
