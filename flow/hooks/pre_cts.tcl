@@ -10,26 +10,49 @@ source [file join [file dirname [info script]] cts_readout.tcl]
 # that clocks the bank's read data registers, which feed the lane adder every cycle
 # (run 52). a lane gate is therefore copied, each copy on the same clock, enable and
 # test enable nets, and its registers are halved along their longer side until no
-# group spans more than 250 um, about a tap line gate's span (up to 200 um). the other
-# gates' registers exchange no data with the free tree in every cycle and keep one
-# gate.
+# group spans more than 250 um, about a tap line gate's span (up to 200 um). a few of
+# a lane's registers sit across a bank row from the rest, and median halves that
+# straddled the row put the copy inside the bank, legalized to one side, with a
+# 330 um net to the subtree on the other: lane 2's accumulator was clocked 0.55 ns
+# late there, and lane 0's multiplier launched 0.73 ns after its capture (run 59
+# after the tree). a group therefore splits first at a gap of 100 um or more. the
+# other gates' registers exchange no data with the free tree in every cycle and
+# keep one gate.
 set gate_span [ord::microns_to_dbu 250]
 
-# halves at the median along the longer side, until no group spans more than span
-# or a half would hold fewer than 16 registers, since each copy costs about the
-# clock power of three flip-flops
+# halves along the longer side until no group spans more than span. where the
+# registers fall apart (a gap of 100 um or more, such as a bank row between two
+# channels), the cut goes into the widest gap and each side may hold as few as 2
+# registers; otherwise it goes at the median, and a half keeps at least 16, since
+# each copy costs about the clock power of three flip-flops
 proc gate_groups {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $span || [llength $sinks] < 32} {
+  set count [llength $sinks]
+  if {max($width, $height) <= $span || $count < 4} {
     return [list $sinks]
   }
-  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  return [concat [gate_groups [lrange $sinks 0 [expr {$half - 1}]] $span] \
-    [gate_groups [lrange $sinks $half end] $span]]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut -1
+  set widest 0
+  for {set i 2} {$i <= $count - 2} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  if {$widest < [ord::microns_to_dbu 100]} {
+    if {$count < 32} {
+      return [list $sinks]
+    }
+    set cut [expr {$count / 2}]
+  }
+  return [concat [gate_groups [lrange $sinks 0 [expr {$cut - 1}]] $span] \
+    [gate_groups [lrange $sinks $cut end] $span]]
 }
 set block [ord::get_db_block]
 set moved 0
