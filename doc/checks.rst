@@ -117,8 +117,12 @@ at every whole run.
 In CI
 -----
 
-``make ci`` runs the flow through global placement (``make ci-place``),
-which also stitches the scan chains. ``scripts/ci_place_checks.tcl`` then
+``make ci`` first runs the tests under ``tests/``: those of the reference
+model and the exhaustive test of the coarse lane totals' prefix adder,
+which was seen to fail on a copy with one carry term removed and keeps that
+copy as its second test (``tests/README.rst``). It then runs the flow
+through global placement (``make ci-place``), which also stitches the scan
+chains. ``scripts/ci_place_checks.tcl`` then
 reads that database with the constraints as written and checks that:
 
 - every constraint matches an object,

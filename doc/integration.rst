@@ -396,12 +396,19 @@ admits no open item.
        clock-to-pad delays, which is one of the hand-off views, and their
        margins under Readout receiver.
    * - Mutants that survive the testbench
-     - 2 of 30, both equivalent at the pins
+     - 3 of 30: two equivalent at the pins, one a lost carry term that the
+       workload does not reach
      - ``test_mode`` stuck at 0 at the B input of ``u_core.u_scan_out_gate0``,
        whose A input is tied low until the flow stitches the chain, and
        ``u_core.u_schedule.hist_lag`` without reset, which is cleared at slot
        269 of bin 0, before the first issue bin and while no SRAM access
-       depends on it.
+       depends on it, are equivalent at the pins. The carry term of bit 9
+       in the first prefix level of lane 3's closing adder, stuck at 0,
+       changes bit 10 of the total only when bit 8 of both addends is set,
+       which the workload of the locked testbench never gives lane 3. The
+       project's own test ``tests/test_prefix_adder.py`` adds every operand
+       pair up to 11 bits on the adder and fails on a copy with that term
+       removed.
 
 Hand-off views
 --------------

@@ -474,7 +474,8 @@ Units
      - hub
    * - ``coarse_engine``
      - ``u_coarse``, holding ``u_h0`` and ``u_h1``
-     - stage counts, close writes and reads of H0 and H1
+     - stage counts, lane totals with their prefix adders, close writes and
+       reads of H0 and H1
      - hub, between H0 and H1
    * - ``update_schedule``
      - ``u_schedule``
@@ -858,6 +859,14 @@ that starts their 6.6 ns stage-select and add path, which missed setup by
 0.151 ns at the slow corner after the tree (run 51), for a saving of about
 0.4 mW.
 
+The add of that path, the lane total plus the now value that the stage
+select picks, is a Kogge-Stone adder (``prefix_adder``) whose prefix levels
+are kept through synthesis. Without them logic mapping saw slack before
+wiring and built a carry chain of about 4 ns, and the totals missed setup
+by 0.141 ns after routing (run 56). With them the totals' least setup
+slack on the database after global route, with the wire estimates fitted to
+the extraction, rose from -0.092 ns (run 56) to +0.742 ns (run 59).
+
 Registers behind a gate keep their asynchronous reset. In reset every
 enable is low, and the first cycle after reset loads nothing that an
 enable mux would not have loaded. Before the clock tree is built, each gate
@@ -868,13 +877,18 @@ A lane's registers lie along its bank's whole pin edge, 600 to 780 um, and
 under one gate their subtree reached them up to 1 ns after the register tree
 reached the bank read data registers that feed the lane adder in every
 cycle. Before the tree, each lane gate is therefore copied by region: its
-registers are halved at the median along their longer side until no group
-spans more than 250 um or a half would hold fewer than 16 registers, and
-each group gets its own copy of the gate (``u_icg_1`` and so on) on the
-same clock, enable and test enable nets, at the group's middle. The
-function is that of one gate per lane. The tree builder puts the gates and
-the SRAMs on one tree of their own, in clusters of 8 (``CTS_ARGS`` in
-``flow/config.mk``).
+registers are split along their longer side until no group spans more than
+250 um, and each group gets its own copy of the gate (``u_icg_1`` and so
+on) on the same clock, enable and test enable nets, at the group's middle.
+Where the registers are 100 um or more apart along that side, as where a
+few of them lie across a bank row from the rest, the cut goes into the
+widest such gap and a side may keep as few as 2 registers. Otherwise the cut
+is at the median, and a half keeps at least 16 registers. A group that
+straddled a bank row put its copy inside the bank, legalized to one side,
+with a 330 um net to the subtree on the other; in run 59 that clocked lane
+2's accumulator 0.55 ns late. The function is that of one gate per lane.
+The tree builder puts the gates and the SRAMs on one tree of their own, in
+clusters of 8 (``CTS_ARGS`` in ``flow/config.mk``).
 
 SRAM models by corner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1023,25 +1037,25 @@ Height under the notch
    channel) leave 200.18 um. That height is shared between the readout strip
    and the two lane channels in proportion to their cell areas, so that all
    three start at one utilization across the core width. Their cells take
-   38,738 + 85,081 + 85,070 = 208,889 um^2, so the readout gets
-   38,738 x 200.18 / 208,889 = 37.12 um, rounded up to ten rows (37.80 um),
+   38,658 + 85,678 + 84,831 = 209,167 um^2, so the readout gets
+   38,658 x 200.18 / 209,167 = 37.00 um, rounded up to ten rows (37.80 um),
    and the strip is 57.80 um high with the halo of B0 and B1. The other
    162.38 um is divided in the ratio of the cells of lanes 0 to 3
-   (85,081 um^2) to those of lanes 4 to 7 (85,070 um^2), 81.20 um to
-   81.18 um. With a halo on each side, channel S is 121.20 um between the
-   bank edges and channel N 121.18 um. Both are above the minimum of
+   (85,678 um^2) to those of lanes 4 to 7 (84,831 um^2), 81.59 um to
+   80.79 um. With a halo on each side, channel S is 121.59 um between the
+   bank edges and channel N 120.79 um. Both are above the minimum of
    2 x 20 + 4 x 3.78 = 55.12 um, two halos and four rows.
 
 Core width
    The width is the smallest multiple of the 0.48 um site at which the area
    outside the SRAMs, their halos and the notch holds the cells at 52 %. The
-   synthesized netlist gives 20,564 cells of 418,012 um^2, with every flop
+   synthesized netlist gives 21,033 cells of 422,695 um^2, with every flop
    counted as its scan flop, without the synthesis buffers that the
    floorplan removes, and with a tie cell for every tied pin. At 52 % they
-   need 803,870 um^2. A width of 1,581.12 um leaves 804,063 um^2, a
-   utilization of 0.520, while one site less leaves 803,377 um^2. The notch
-   is then 553.44 x 570.78 um. At this width the bank columns leave a gap of
-   1,581.12 - 2 x 702.83 = 175.46 um, or 135.46 um outside the halos, above
+   need 812,875 um^2. A width of 1,588.32 um leaves 813,029 um^2, a
+   utilization of 0.520, while one site less leaves 812,343 um^2. The notch
+   is then 555.84 x 570.78 um. At this width the bank columns leave a gap of
+   1,588.32 - 2 x 702.83 = 182.66 um, or 142.66 um outside the halos, above
    the minimum of 120 um. The halos of H0 and H1 are 283.22 um apart, above
    the minimum of 40 um, so the macros fit without widening the core.
 
@@ -1056,15 +1070,15 @@ Die
    the repair at global route ended 0.24 ns worse (run 38), as the run
    record "Runs 22 to 38: the release 1.1 outline at placement and global
    route" gives. The core's west edge is at 400.32 um, the 320 + 80 = 400 um
-   margin rounded up to the site, so the die is 400.32 + 1,581.12 + 400 =
-   2,381.44 um wide, rounded up to 2,382 um, and the east margin is
-   400.56 um. The die is 2,382 x 2,170 um, or 5,168,940 um^2. The south and
-   north sides space their 18 sites over the 2,382 - 640 = 1,742 um between
-   the corner cells, at a pitch of 96.8 um.
+   margin rounded up to the site, so the die is 400.32 + 1,588.32 + 400 =
+   2,388.64 um wide, rounded up to 2,389 um, and the east margin is
+   400.36 um. The die is 2,389 x 2,170 um, or 5,184,130 um^2. The south and
+   north sides space their 18 sites over the 2,389 - 640 = 1,749 um between
+   the corner cells, at a pitch of 97.17 um.
 
 The figures above and in the table below are those that the floorplan script
 derives from the synthesized netlist of release 1.2, here that of commit
-5761530 (run 56). The free area of a region excludes the SRAMs, their halos
+22157ee (run 60). The free area of a region excludes the SRAMs, their halos
 and the notch.
 
 .. list-table:: Regions at the start of placement
@@ -1075,28 +1089,28 @@ and the notch.
      - Cell area (um^2)
      - Utilization
    * - hub
-     - 398,438
-     - 209,123
-     - 0.525
+     - 401,226
+     - 213,528
+     - 0.532
    * - channel S
-     - 128,387
-     - 85,081
-     - 0.663
+     - 129,591
+     - 85,678
+     - 0.661
    * - channel N
-     - 128,355
-     - 85,070
-     - 0.663
+     - 128,320
+     - 84,831
+     - 0.661
    * - gap
-     - 89,116
+     - 93,853
      - none
      - 0
    * - readout strip
-     - 59,766
-     - 38,738
-     - 0.648
+     - 60,038
+     - 38,658
+     - 0.644
    * - core
-     - 804,063
-     - 418,012
+     - 813,029
+     - 422,695
      - 0.520
 
 The gap counts in the free area of the core and has no units of its own, so
@@ -1104,7 +1118,7 @@ every other region starts above 52 %, and the gap takes what spreads from
 the channels and the hub. The readout strip starts a little below the
 channels because its height is rounded up to whole rows. Global placement
 spreads the cells to a target density of 0.72, because at 0.62 it pushed
-lane logic out of the channels, which start at 0.663 between two bank rows
+lane logic out of the channels, which start at 0.661 between two bank rows
 (0.649 in release 1.1), into the hub, the notch and the other channel (runs
 22 to 36 of the run record "Runs 22 to 38: the release 1.1 outline at
 placement and global route").
@@ -1117,5 +1131,7 @@ allows and recovers that band, so its die of 2,417 x 2,170 um
 (5,244,890 um^2) is 20 % smaller than the 6,583,780 um^2 of release 1.0.
 Release 1.2 keeps that arrangement. Its clock gates removed the enable
 muxes, so the cells fell from 23,007 (440,785 um^2) to 20,564
-(418,012 um^2) and the core narrowed from 1,616.64 um to 1,581.12 um. The
-die of 5,168,940 um^2 is 21 % smaller than that of release 1.0.
+(418,012 um^2), and the prefix adders of the coarse lane totals (section
+Clock gates) brought them back to 21,033 (422,695 um^2). The core
+narrowed from 1,616.64 um to 1,588.32 um, and the die of 5,184,130 um^2 is
+21 % smaller than that of release 1.0.
