@@ -473,6 +473,26 @@ decided something is in this folder, named by its run number.
      - 0 markers
      - 2.26
      - 0.520
+   * - 59
+     - clean checkout of 4db3277 (prefix adders of the lane totals)
+     - detailed route, stopped
+     - -0.64 at global route after legalization
+     - -7.39
+     - +0.050 after repair
+     - 0
+     -
+     - 2.27
+     - 0.520
+   * - 60
+     - clean checkout of 22157ee (lane gate groups cut at bank rows), release 1.2
+     - sign-off, release run
+     - +0.176 at sign-off
+     - 0
+     - +0.021 at sign-off
+     - 0
+     - 0 markers
+     - 2.27
+     - 0.520
 
 Records
 -------
@@ -567,3 +587,8 @@ Records
   71.27 mW with two endpoints short (-0.141 ns, the coarse lane totals) and
   one TM1.b marker; the 11-bit now values of run 57 made the tree worse;
   run 58 has the one-hot stage select and the pad strap fix.
+- `Runs 59 and 60 <059-release-1.2.rst>`_: the prefix adders of the lane
+  totals took them out of the worst paths (run 59); lane gate groups cut at
+  bank rows brought global route from -0.64 to -0.23 ns, and run 60 signed
+  off release 1.2 at +0.176 ns setup and 70.69 mW with the routing tool row
+  open, with the before-and-after table against release 1.1.
