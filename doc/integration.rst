@@ -6,13 +6,12 @@ more chips behind its sensor board, chains their configuration rings and
 reads the byte stream of each chip with its own receiver. The pins and their
 timing are given in the Jinhua-CORR interface.
 
-These notes give the pad ring and outline of release 1.2, whose rarely
-loaded registers are behind clock gates, on a 2,382 x 2,170 um die. Release
-1.2 is not yet signed off, so the measured figures (power, drop, readout
-margins, weaknesses, views) are still those of release 1.1 (run 49, commit
-79d8c2a, on a 2,417 x 2,170 um die) unless a table names a later run.
-Release 1.0 (commit 851819e) has its own notes at that commit for its
-3,034 x 2,170 um die. The west side, the supplies' voltages, the pins and
+These notes give release 1.2 (commit 22157ee), whose rarely loaded
+registers are behind clock gates, on a 2,389 x 2,170 um die. Its measured
+figures come from run 60, a clean checkout of that commit through ``make
+signoff``, ``make views`` and the release run. Release 1.1 (commit 79d8c2a,
+2,417 x 2,170 um) and release 1.0 (commit 851819e, 3,034 x 2,170 um) have
+their own notes at those commits. The west side, the supplies' voltages, the pins and
 the interface's timing are the same in every release.
 
 Supplies and pads
@@ -67,34 +66,52 @@ The power is that of the final netlist at the typical corner (1.2 V, 25 C)
 with the activity of the testbench's sustained workload. The drop is static,
 with the seven VDD and seven VSS pads held at ideal supplies.
 
-.. list-table:: Power and static drop at the sustained workload, run 49 (commit 79d8c2a)
+.. list-table:: Power and static drop at the sustained workload, run 60 (commit 22157ee)
    :header-rows: 1
 
    * - Item
      - Figure
+     - Release 1.1 (run 49)
    * - Total power
+     - 70.69 mW
      - 89.7 mW
    * - SRAMs
+     - 25.84 mW
      - 25.8 mW
    * - Clock network
+     - 18.17 mW
      - 29.9 mW
    * - Registers
+     - 11.41 mW
      - 18.9 mW
    * - Combinational logic
+     - 2.27 mW
      - 2.1 mW
    * - Pad cells
+     - 13.01 mW
      - 13.0 mW
    * - Leakage, included above
      - 0.009 mW
+     - 0.009 mW
    * - Worst static drop on VDD
-     - 5.51 mV (0.46 %), at the first tree buffer of lane 6's gated clock at
-       (798, 1,069) um
+     - 4.27 mV (0.356 %), at a leaf buffer of the register tree at
+       (880.6, 646.9) um
+     - 5.51 mV (0.46 %)
    * - Worst static drop on VSS
-     - 6.3 mV (0.52 %), at a tree buffer of lane 6's gated clock at (480,
-       1,263) um
+     - 5.24 mV (0.437 %), at the first tree buffer below a copy of lane 4's
+       gate at (480.2, 1,361.2) um
+     - 6.3 mV (0.52 %)
 
-The sign-off run and the release run of run 49 gave the same figures. The
-SRAM power rests on the kit's typical SRAM models. The activity comes from a
+The sign-off run and the release run of run 60 gave the same figures. By
+register group, with the same activity and the typical extraction (``make
+power-groups`` on the routed database of run 60), the clock network draws
+16.97 mW, 0.26 mW of it in the 61 clock gates, and the registers behind the
+new gates draw little: tap line 0.02, stage counts 0.11, readout FIFO 0.05
+and readout requests 0.01 mW. The lane pipelines, behind the lane gates
+since release 1.0, draw 3.52 mW, the bank and history read data registers
+1.63 and 0.53 mW, the lane totals 0.43 mW and the other registers 5.04 mW.
+That table's total is 70.60 mW; the run record of runs 59 and 60 gives it
+row by row. The SRAM power rests on the kit's typical SRAM models. The activity comes from a
 simulation without cell delays, so glitch power is left out. The drop
 analysis leaves out the pads' own current and does not cover IOVDD and
 IOVSS.
@@ -115,9 +132,9 @@ west along the north side.
 
 Every pad carries one 70 x 70 um bond pad (``bondpad_70x70``) on its outer
 edge, centred on the pad and 105 um inside the die edge. The bond pad pitch
-is 85 um on the west and east sides and 96.8 um on the south and north
+is 85 um on the west and east sides and 97.17 um on the south and north
 sides, where the pad positions are rounded down to whole micrometres, so
-that neighbouring bond pads there are 96 or 97 um apart. The eight empty
+that neighbouring bond pads there are 97 or 98 um apart. The eight empty
 sites beside the notch (east sites 13 to 16 and north sites 13 to 16, leads
 49 to 52 and 57 to 60) hold I/O fillers and no bond pad. Their leads stay
 unconnected, and the sites are kept for the analog block of a later
@@ -126,7 +143,7 @@ revision. The readout pads take south sites 4 to 14 (leads 22 to 32), with
 specification, section Floorplan, gives the pad of every site.
 
 The bonding plan below gives the bond pad centre of every lead in um from the
-die origin, the lower left corner of the 2,382 x 2,170 um die. ``make
+die origin, the lower left corner of the 2,389 x 2,170 um die. ``make
 bonding`` writes it from the routed database (``FINAL_ODB``), together with
 the same rows as ``build/bonding/bonding_plan.csv`` for the package drawing,
 and draws the diagram. The net of a signal pad is the net on its ``pad`` pin,
@@ -137,9 +154,8 @@ nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
 name. The table and the diagram give the plan of the routed database of
-run 56 (commit 5761530), whose pad ring the current commit keeps. The
-plans of release 1.1 (2,417 um die) and release 1.0 are in those
-releases' commits, 79d8c2a and 851819e.
+run 60 (commit 22157ee). The plans of release 1.1 (2,417 um die) and
+release 1.0 are in those releases' commits, 79d8c2a and 851819e.
 
 .. include:: bonding_table.rst
 
@@ -244,7 +260,7 @@ margins below are the slack of those checks. The receiver sees at least the
 interface's setup and hold plus the margin, and the clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold comes on top.
 
-.. list-table:: Readout at the pins in ``func``, run 49 (commit 79d8c2a)
+.. list-table:: Readout at the pins in ``func``, run 60 (commit 22157ee)
    :header-rows: 1
 
    * - Corner
@@ -253,22 +269,22 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - Setup seen, at least
      - Hold seen, at least
    * - slow
-     - +3.143 ns (``rd_data[0]``)
-     - +2.381 ns (``rd_data[4]``)
-     - 8.64 ns
+     - +3.240 ns (``rd_data[0]``)
+     - +2.382 ns (``rd_data[4]``)
+     - 8.74 ns
      - 3.88 ns
    * - typical
-     - +2.614 ns (``rd_data[0]``)
-     - +3.437 ns (``rd_data[4]``)
-     - 8.11 ns
+     - +2.667 ns (``rd_data[0]``)
+     - +3.439 ns (``rd_data[4]``)
+     - 8.17 ns
      - 4.94 ns
    * - fast
-     - +2.312 ns (``rd_data[0]``)
-     - +4.062 ns (``rd_data[4]``)
-     - 7.81 ns
-     - 5.56 ns
+     - +2.341 ns (``rd_data[0]``)
+     - +4.065 ns (``rd_data[4]``)
+     - 7.84 ns
+     - 5.57 ns
 
-The sign-off run and the release run of run 49 gave the same figures.
+The sign-off run and the release run of run 60 gave the same figures.
 
 Test mode and scan
 ------------------
@@ -317,11 +333,11 @@ Notch and empty sites
 
 The northeast corner of the core is reserved for the bias and quench-monitor
 block of a later revision (specification, section Floorplan). In die
-coordinates it runs from (1,428.00, 1,228.50) to (1,981.44, 1,799.28) um, so
-it is 553.44 um wide and 570.78 um high. It holds none of the chip's cells,
+coordinates it runs from (1,432.80, 1,228.50) to (1,988.64, 1,799.28) um, so
+it is 555.84 um wide and 570.78 um high. It holds none of the chip's cells,
 signal wires or supply straps. The flow covers it with a placement blockage
 and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
-and in the routed database of run 49 (commit 79d8c2a) the floorplan check
+and in the routed database of run 60 (commit 22157ee) the floorplan check
 finds no instance, signal wire or supply strap in the notch. Metal fill is
 drawn over it as over the rest of the die.
 
@@ -339,7 +355,7 @@ drawn over it as over the rest of the die.
    * - North
      - 13 to 16
      - x = 1,489 to 1,860 um
-     - x = 1,428.00 to 1,981.44 um
+     - x = 1,432.80 to 1,988.64 um
 
 Between the notch and these sites no signal wire runs. The core supply ring
 (TopMetal1 and TopMetal2, 10 um wide) passes 4.5 to 26.5 um outside the
@@ -350,35 +366,49 @@ Known weaknesses
 ----------------
 
 None of these fails a check. The chip is not signed off. The sign-off run
-of run 49 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
+of run 60 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
 signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
 and the project's own floorplan check stands in for it. The release run of
-run 49 ended with ``SIGNOFF FAIL`` on the same item, because a release run
+run 60 ended with ``SIGNOFF FAIL`` on the same item, because a release run
 admits no open item.
 
-.. list-table:: Known weaknesses, run 49 (commit 79d8c2a)
+.. list-table:: Known weaknesses, run 60 (commit 22157ee)
    :header-rows: 1
    :widths: 30 25 45
 
    * - Weakness
      - Figure
      - Consequence
-   * - Setup at the slow corner, from ``u_core.g_lane[2].u_lane.e3_product[2]``
-       through the accumulate adder of lane 2 to ``e4_sum[26]``
-     - +0.052 ns
-     - This is the least setup slack of either mode, about 0.7 % of the
-       clock period (release 1.0: +0.158 ns).
+   * - Hold at the fast corner, from ``u_core.g_lane[3].u_lane.e4_sum[26]``
+       to the write data of bank B3
+     - +0.021 ns
+     - This is the least hold slack of either mode (release 1.1:
+       +0.057 ns). The flow repairs hold to 0.05 ns in its own session,
+       and sign-off reads this path lower; the cause was not analysed. It
+       ends at an SRAM input (next rows).
+   * - Setup at the slow corner, from the read data register of bank B2
+       through the accumulate adder of lane 2 to ``e4_sum[25]``
+     - +0.176 ns
+     - The least setup slack of either mode, about 2.4 % of the clock
+       period (release 1.1: +0.052 ns, release 1.0: +0.158 ns).
    * - Hold into the ten readout output registers on the falling edge of
        ``rd_div``
-     - +0.181 ns at the fast corner, +0.531 ns at the slow corner
+     - +0.382 ns at the fast corner, +0.951 ns at the slow corner
      - The flow's session, with both corners loaded, cannot time these
-       paths, so the flow does not repair them. Three delay cells on each
-       data pin, a fixed count set from run 47's sign-off, give this margin.
+       paths. The tree step measures them in sessions of one corner and
+       sizes the delay cells from the slack (50 cells in run 60,
+       ``reports/rd_hold_repair.txt``), so a later tree change is measured
+       again rather than relying on a fixed count.
    * - Hold at the SRAM inputs at the fast corner, timed with the kit's
        -55 C SRAM model
-     - specification, section Clocks
+     - +0.021 ns and +0.023 ns at two write data pins (banks B3 and B5),
+       at least +0.05 ns at every other SRAM input (specification, section
+       SRAM models by corner)
      - The slack rests on a model 15 C colder than the corner, since the
-       kit has no -40 C SRAM model.
+       kit has no -40 C SRAM model. An estimate from the kit's models puts
+       the difference at about 20 ps of hold requirement, about the whole
+       slack of those two pins; the constraints' 0.05 ns hold uncertainty
+       is counted before that slack.
    * - The sign-off DRC treats the kit's pad cells as black boxes
      - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
        Pad.fR_TM2), noted and not counted
@@ -421,7 +451,7 @@ own, because with several corners loaded in one session the model of the
 fast corner takes the slow corner's delays. The corners are those of
 sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 At the fast corner the SRAMs have their fast model at -55 C, as in the flow
-and in sign-off. On run 49's database the whole target took 71 s with
+and in sign-off. On run 60's database the whole target took 91 s with
 ``NUM_CORES=2``.
 
 .. list-table:: Hand-off views
@@ -480,7 +510,7 @@ Sign-off reads one extraction at every corner, with the capacitance unit of
 the SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 views do the same: the typical SPEF is the extraction as written, and the
 slow and fast copies differ from it only in their ``*C_UNIT`` line. The
-extraction of run 49's database matched the typical one of its sign-off
+extraction of run 60's database matched the typical one of its sign-off
 run line for line, the date aside.
 
 The timing models carry setup and hold arcs of the inputs against ``clk``

@@ -936,31 +936,37 @@ run 21's worst path to an SRAM input (``e4_sum[7]`` of lane 4 to
 ``B_DIN[7]`` of bank B4), ``B_DIN`` needs 0.995 ns in the slow model, 0.459 ns in
 the typical and 0.351 ns in the fast. If the whole step from the fast model
 to the typical one were linear in temperature, the 15 C between -55 C and
--40 C would add about 20 ps to the requirement, which the slack covers.
+-40 C would add about 20 ps to the requirement, which the hold uncertainty
+of 0.05 ns covers.
 This is an estimate. No timing run with a -40 C SRAM model exists, since
 the kit has none.
 
-.. list-table:: Hold slack at the fast corner in ``func``, run 49 (commit 79d8c2a)
+.. list-table:: Hold slack at the fast corner in ``func``, run 60 (commit 22157ee)
    :header-rows: 1
 
    * - Paths
      - Worst slack
      - Path
    * - All
-     - +0.0571 ns
-     - ``u_schedule.lane_tap[19]`` to the scan data input of
-       ``u_pulse.count[55]``
+     - +0.0206 ns
+     - ``e4_sum[26]`` of lane 3 to ``B_DIN[26]`` of bank B3
    * - Ending at an SRAM input
-     - +0.0730 ns
-     - ``e4_sum[6]`` of lane 5 to ``B_DIN[6]`` of bank B5
+     - +0.0206 ns, and +0.0225 ns at ``B_DIN[31]`` of bank B5; every
+       other SRAM input at least +0.05 ns
+     - the same path
    * - Starting at an SRAM output
-     - +1.020 ns
-     - an output of bank B6 to its read data register ``rd_data[18]``
+     - +0.978 ns
+     - an output of bank B5 to its read data register ``rd_data[18]``
 
 The first row is sign-off's. The other two come from the same database,
-extraction and models, timed with ``func.sdc`` in OpenSTA with the
-report limited to paths to the SRAMs' inputs and from their outputs. The sign-off run and
-the release run of run 49 gave the same sign-off figures. The SRAM paths' slack rests on the kit's SRAM models.
+extraction and models, timed with ``func.sdc`` and propagated clocks in
+OpenSTA with the report limited to paths to the SRAMs' inputs and from
+their outputs. The sign-off run and the release run of run 60 gave the same
+sign-off figures. On the two SRAM inputs below +0.05 ns the estimated 20 ps
+of the colder model is about the whole slack. That slack is counted after
+the constraints' hold uncertainty of 0.05 ns, so the estimate would take
+less than half of the uncertainty and leave no negative slack. The SRAM
+paths' slack rests on the kit's SRAM models.
 
 Size and margins
 ----------------
