@@ -228,7 +228,7 @@ the rarely loaded registers behind clock gates, added items R16 to R18.
        (enable: a read issued) are gated.
      - The locked testbench's header checks (``test=readout``,
        ``test=workload``) and first-cycle-after-reset cases
-       (``test=resets``) on the RTL and, in the sign-off of runs 51 and 56,
+       (``test=resets``) on the RTL and, in the sign-off of runs 51, 56 and 60,
        on both netlists. The mutant that holds the FIFO gate's enable at 1
        is proved equivalent at the pins, since each byte keeps its own write
        condition.
@@ -247,7 +247,8 @@ the rarely loaded registers behind clock gates, added items R16 to R18.
        clock tree included. ``make gate-duty`` gives each enable's duty, and
        the run record of run 51 compares the leaf buffers' activity after
        the tree with it. ``make power-groups`` gives the power by group
-       after the tree (runs 51 and 56) and on the routed chip (run 56).
+       after the tree (runs 51, 56 and 60) and on the routed chip (runs 56 and
+       60).
    * - R18
      - The plan's figures did not recompute: the 88 lane-total and 35
        position flip-flops were left out of the gated set by the plan's own

@@ -182,7 +182,11 @@ and the database after the tree of this commit:
      - 70.60
 
 The sign-off figure, from the same activity with its own grouping, is
-70.69 mW. The clock gating checks passed in both modes at every corner
+70.69 mW. Its activity file shows the tree below each gate at the gate's
+duty and not at the rate of ``clk`` (2.720e8 transitions per second at the
+register tree's root): the root buffer below tap gate 0 at 9.98e5, below
+stage 0 phase a at 4.98e5 and below a copy of lane 0's gate at 1.70e8
+transitions per second, as in runs 51 and 56. The clock gating checks passed in both modes at every corner
 within the slack check. ``make gate-report`` on the routed database, with
 the wire estimates of placement, gives at least 2.207 ns of setup and
 1.410 ns of hold at the gates' enables at the slow corner (0.498 ns of
