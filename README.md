@@ -62,7 +62,7 @@ a prefix adder, and each lane gate is copied by region before the tree
 | Bench | every run passes on the RTL | 11 of 11 runs | 11 of 11 | 11 of 11 |
 | Coverage | 90 % of lines and branches | 99.58 %, 99.52 % | 99.58 %, 99.53 % | 99.58 %, 99.53 % |
 | Mutants | 85 % of 30, 70 % of 20 in control | 27 of 30, 20 of 20; survivor 6 (a carry term of the lane totals' adder that the workload does not reach) is caught by `tests/test_prefix_adder.py` | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| CI | about 20 minutes | 9 min 28 s on a clean clone of 22157ee with `CI_FUNCTION_JOBS=4 CI_FLOW_CORES=2`, beside a flow run | 5 min 11 s | 6 min 47 s |
+| CI | about 20 minutes | 3 min 50 s on a clean clone of d3ad79e (22157ee with these records) with an empty HOME and the default jobs; 9 min 28 s on 22157ee with `CI_FUNCTION_JOBS=4 CI_FLOW_CORES=2` beside a flow run | 5 min 11 s | 6 min 47 s |
 
 Run 60 is a clean checkout of commit 22157ee through `make signoff
 NUM_CORES=8` (88 minutes), `make views` and the release run. Its
