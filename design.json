@@ -16,6 +16,8 @@
     "rtl/pair_crossbar.sv",
     "rtl/mac_lane.sv",
     "rtl/readout.sv",
+    "rtl/spare_cluster.sv",
+    "rtl/revision_cell.sv",
     "rtl/config_ring.sv",
     "rtl/corr_core.sv",
     "rtl/jinhua_corr.sv"

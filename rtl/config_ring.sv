@@ -31,6 +31,7 @@ module config_ring (
   logic        status_toggle_sync;
   logic        status_ack;
   logic [26:0] status_copy;
+  logic [2:0]  revision;
 
   logic        update_toggle_sync;
   logic        update_seen;
@@ -53,7 +54,12 @@ module config_ring (
   // a commanded reset is shorter than the status handshake, so the ring shows it
   // from its own load until the core acknowledges the end of the reset
   assign core_in_reset_seen = !core_ready_sync || (update_pending && shadow_core_reset);
-  assign status_word = {status_copy[26:3], 3'b000, status_copy[2:0], refuse, core_in_reset_seen};
+  assign status_word = {status_copy[26:3], revision, status_copy[2:0], refuse, core_in_reset_seen};
+
+  // revision number, status bits 7:5: 0 in the base layers, changed by metal alone
+  revision_cell u_revision0 (.value(revision[0]));
+  revision_cell u_revision1 (.value(revision[1]));
+  revision_cell u_revision2 (.value(revision[2]));
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

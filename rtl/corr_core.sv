@@ -277,6 +277,41 @@ module corr_core #(
     .rd_clk
   );
 
+  // spare cell clusters for a change of metal layers only; the floorplan step places
+  // each one by its name
+  // lane channel S: lanes 0 to 3, west to east
+  spare_cluster u_spare_chs0 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chs1 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chs2 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chs3 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chs4 (.clk, .rst_n(rst_core_n));
+  // lane channel N: lanes 4 to 7, west to east
+  spare_cluster u_spare_chn0 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chn1 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chn2 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chn3 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_chn4 (.clk, .rst_n(rst_core_n));
+  // hub: tap line, coarse engine, crossbar, schedule and pulse front end
+  spare_cluster u_spare_hub0 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub1 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub2 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub3 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub4 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub5 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub6 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_hub7 (.clk, .rst_n(rst_core_n));
+  // gap column: readout, bin timer and crossbar, south to north
+  spare_cluster u_spare_gap0 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_gap1 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_gap2 (.clk, .rst_n(rst_core_n));
+  // readout strip, either side of the readout clock stage
+  spare_cluster u_spare_ro0 (.clk, .rst_n(rst_core_n));
+  spare_cluster u_spare_ro1 (.clk, .rst_n(rst_core_n));
+  // beside the ring: the core copy of the configuration (reset by RST_N alone) and the ring
+  spare_cluster u_spare_cfg0 (.clk, .rst_n(rst_cfg_n));
+  spare_cluster u_spare_cfg1 (.clk, .rst_n(rst_cfg_n));
+  spare_cluster u_spare_ring (.clk(ring_clk_mux), .rst_n(rst_ring_n));
+
   // scan outputs
   // the flow stitches each chain's last flop to the gate's A pin; holding the
   // gate off outside test mode keeps scan_out quiet, so it needs no func budget
