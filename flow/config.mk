@@ -40,9 +40,11 @@ FLOORPLAN_MK ?= $(FLOW_DIR)/floorplan.mk
 include $(FLOORPLAN_MK)
 export FOOTPRINT_TCL = $(HOOKS)/footprint.tcl
 export PAD_PLACEMENT_TCL = $(FLOW_DIR)/pads/pad_placement.tcl
+export PRE_FLOORPLAN_TCL = $(HOOKS)/spare_keep.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macro_place.tcl
 export TAPCELL_TCL = $(HOOKS)/rows.tcl
+export POST_TAPCELL_TCL = $(HOOKS)/spare_place.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
 export POST_PDN_TCL = $(HOOKS)/pad_straps.tcl
 export MAKE_TRACKS = $(HOOKS)/make_tracks.tcl

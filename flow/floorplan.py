@@ -72,6 +72,12 @@ SCAN_TWIN = {
 }
 TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 
+# spare clusters and revision cells keep every cell, ties and buffer included, and
+# the floorplan step places each cluster by its place name
+KEPT = re.compile(r"u_core\.(?:u_spare_(?P<place>[a-z]+)\d*|u_ring\.u_revision\d)\.")
+SPARE_REGIONS = {"chs": "channel_s", "chn": "channel_n", "hub": "hub", "gap": "gap", "cfg": "gap",
+                 "ring": "gap", "ro": "readout"}
+
 
 def liberty_cells(path):
     """Area and output pins of every cell in a Liberty file."""
@@ -124,6 +130,9 @@ def read_netlist(path):
 
 
 def unit_of(name):
+    kept = KEPT.match(name)
+    if kept and kept.group("place"):
+        return f"spare_{SPARE_REGIONS[kept.group('place')]}"
     match = re.match(r"u_core\.(?:g_lane\[(\d+)\]|(u_\w+))", name)
     if not match:
         return None
@@ -146,7 +155,8 @@ def unit_areas(cells, areas, outputs):
 
     Synthesis keeps the hierarchical names of registers alone, so every other
     cell joins the unit that most of its loads belong to. Synthesis buffers
-    are removed at the floorplan, and every tied pin gets its own tie cell.
+    are removed at the floorplan, and every tied pin gets its own tie cell, but
+    the spare and revision cells stay as they are.
     """
     loads = collections.defaultdict(list)
     driven = collections.defaultdict(list)
@@ -174,7 +184,11 @@ def unit_areas(cells, areas, outputs):
     area = collections.Counter()
     count = collections.Counter()
     ties = 0
-    for index, (_, cell, _) in enumerate(cells):
+    for index, (name, cell, _) in enumerate(cells):
+        if KEPT.match(name):
+            area[unit.get(index, "other")] += areas[SCAN_TWIN.get(cell, cell)]
+            count[unit.get(index, "other")] += 1
+            continue
         if cell in TIES:
             for net in driven[index]:
                 for load in loads[net]:
@@ -186,6 +200,65 @@ def unit_areas(cells, areas, outputs):
             area[unit.get(index, "other")] += size
             count[unit.get(index, "other")] += 1
     return area, count, ties
+
+
+def spare_places(cells, layout, readout, origin):
+    """Centre of each spare cluster by its place name, in die coordinates.
+
+    Each region's clusters share its length evenly, so that every register on clk
+    lies within 200 um of a spare flip-flop. The hub takes two rows of four between
+    the halos of H0 and H1. The gap column's middle part holds the ring's cluster
+    and the two on the configuration's core copy, between the gap's own clusters.
+    """
+    names = sorted({m.group("place") + name.split(".")[1][len("u_spare_") + len(m.group("place")):]
+                    for name, _, _ in cells for m in [KEPT.match(name)] if m and m.group("place")})
+    by_place = collections.defaultdict(list)
+    for name in names:
+        by_place[re.match(r"[a-z]+", name).group(0)].append(name)
+    for place in by_place:
+        by_place[place].sort(key=lambda name: int(name[len(place):] or 0))
+    expected = {"chs": 1, "chn": 1, "gap": 3, "cfg": 2, "ring": 1, "ro": 2, "hub": 2}
+    short = [place for place, count in expected.items() if len(by_place[place]) < count]
+    if short or len(by_place["hub"]) % 2:
+        sys.exit(f"spare clusters missing from the netlist: places {short or ['hub']} "
+                 f"(found {sorted(names)})")
+
+    def die(x, y):
+        return round(x + origin[0], 2), round(y + origin[1], 2)
+
+    places = {}
+    for place, region in (("chs", "channel_s"), ("chn", "channel_n")):
+        x1, y1, x2, y2 = layout.regions[region][0]
+        count = len(by_place[place])
+        for index, name in enumerate(by_place[place]):
+            places[name] = die(x1 + (x2 - x1) * (index + 0.5) / count, (y1 + y2) / 2)
+
+    south, middle, north = layout.regions["gap"]
+    centre = (south[0] + south[2]) / 2
+    stack = [by_place["gap"][1], by_place["cfg"][0], by_place["ring"][0], by_place["cfg"][1]]
+    places[by_place["gap"][0]] = die(centre, (south[1] + south[3]) / 2)
+    for index, name in enumerate(stack):
+        places[name] = die(centre, middle[1] + (middle[3] - middle[1]) * (2 * index + 1) / 8)
+    places[by_place["gap"][2]] = die(centre, (north[1] + north[3]) / 2)
+
+    # either side of the rd_clk stage, which gets no spare
+    x1, y1, x2, y2 = layout.regions["readout"][0]
+    places[by_place["ro"][0]] = (round(readout[0] - 60, 2), round(origin[1] + (y1 + y2) / 2, 2))
+    places[by_place["ro"][1]] = (round(readout[2] + 60, 2), round(origin[1] + (y1 + y2) / 2, 2))
+
+    x1, y1, x2, y2 = layout.regions["hub"][0]
+    h0_top = layout.slots["H0"][1] + layout.history[1] + HALO
+    h1_bottom = layout.slots["H1"][1] - HALO
+    hub = by_place["hub"]
+    columns = len(hub) // 2
+    for index, name in enumerate(hub):
+        row, column = divmod(index, columns)
+        y = h0_top + (h1_bottom - h0_top) * (0.1 if row == 0 else 0.9)
+        places[name] = die(x1 + (x2 - x1) * (column + 0.5) / columns, y)
+
+    if set(places) != set(names):
+        sys.exit(f"spare clusters without a place: {sorted(set(names) - set(places))}")
+    return places
 
 
 def snap(value, grid):
@@ -388,9 +461,9 @@ def main():
     die_h = math.ceil(ring_side)
     height = round(math.floor((die_h - margin - origin_y) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT, 3)
     areas = {
-        "readout": unit_area["u_readout"],
-        "channel_s": sum(unit_area[f"lane{n}"] for n in range(4)),
-        "channel_n": sum(unit_area[f"lane{n}"] for n in range(4, 8)),
+        "readout": unit_area["u_readout"] + unit_area["spare_readout"],
+        "channel_s": sum(unit_area[f"lane{n}"] for n in range(4)) + unit_area["spare_channel_s"],
+        "channel_n": sum(unit_area[f"lane{n}"] for n in range(4, 8)) + unit_area["spare_channel_n"],
     }
 
     def plan(width):
@@ -434,12 +507,14 @@ def main():
         sys.exit(f"rd_clk pad centre {clock_x:.1f} um is more than a pitch from the gap centre {gap_centre:.1f} um")
 
     region_units = {
-        "readout": ["u_readout"],
-        "channel_s": [f"lane{n}" for n in range(4)],
-        "channel_n": [f"lane{n}" for n in range(4, 8)],
-        "gap": [],
-        "hub": [name for name in unit_area if not name.startswith("lane") and name != "u_readout"],
+        "readout": ["u_readout", "spare_readout"],
+        "channel_s": [f"lane{n}" for n in range(4)] + ["spare_channel_s"],
+        "channel_n": [f"lane{n}" for n in range(4, 8)] + ["spare_channel_n"],
+        "gap": ["spare_gap"],
+        "hub": [name for name in unit_area if not name.startswith(("lane", "spare_")) and name != "u_readout"]
+        + ["spare_hub"],
     }
+    spares = spare_places(cells, layout, readout, (origin_x, origin_y))
     logic_cells = sum(unit_count.values())
     if limits:
         binding = f"widened from {target_width} um because " + " and ".join(limits)
@@ -455,12 +530,15 @@ def main():
         f"notch {width - notch_x:.2f} x {height - notch_y:.2f} um",
         f"core {width} x {height} um, die {die_w} x {die_h} um = {die_w * die_h} um2",
         f"free area {free:.0f} um2 of {width * height:.0f}, utilization {cell_area / free:.3f}",
+        f"spare clusters {len(spares)}, {sum(unit_area[n] for n in unit_area if n.startswith('spare_')):.0f} um2",
     ]
     for name, units in region_units.items():
         area = sum(unit_area[unit] for unit in units)
         room = layout.region_free_area(name)
         report.append(f"region {name}: {room:.0f} um2 free, {area:.0f} um2 of its units "
                       f"({area / room:.3f})" if units else f"region {name}: {room:.0f} um2 free, no units of its own")
+    if any(unit_area[unit] for unit in region_units["gap"]):
+        report[-1] = report[-1].replace("no units of its own", "spare cells alone")
 
     def die_box(box):
         return " ".join(str(round(v + offset, 3)) for v, offset in zip(box, (origin_x, origin_y) * 2))
@@ -484,6 +562,7 @@ def main():
         f"export LANE_CHANNELS = {layout.channel_s} {layout.channel_n}",
         f"export READOUT_STRIP = {layout.strip}",
         f"export GAP_MIN = {GAP_MIN}",
+        "export SPARE_PLACES = " + " ".join(f"{name} {x} {y}" for name, (x, y) in spares.items()),
         "",
     ]
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_common.tcl]
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -8,7 +10,7 @@ add_global_connection -net VDD -pin_pattern {^vdd$}
 add_global_connection -net VSS -pin_pattern {^vss$}
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
-global_connect
+connect_spare_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

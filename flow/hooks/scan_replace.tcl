@@ -1,4 +1,12 @@
 source [file join [file dirname [info script]] scan_common.tcl]
+source [file join [file dirname [info script]] spare_common.tcl]
+
+# spare flip-flops are replaced like the others
+foreach inst [spare_cells] {
+  if {[spare_flop $inst]} {
+    $inst setDoNotTouch 0
+  }
+}
 
 # every flop that clk reaches in shift mode becomes a scan flop here, ahead of
 # the supply connections and of placement, which then sees its real size. the
@@ -33,3 +41,19 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 utl::info FLW 21 "$swapped flops on clk in shift mode replaced by scan flops, $skipped flops on other clocks kept"
+
+# the cluster ties drive 13 and 14 pins, over the fanout limit, and repair must not
+# split them, since every tied pin stays on its cluster's own tie
+set tie_nets 0
+foreach inst [spare_cells] {
+  if {[regexp {^u_core\.u_spare_[a-z]+[0-9]*\.u_tie(hi|lo)$} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        $net setDoNotTouch 1
+        incr tie_nets
+      }
+    }
+  }
+}
+utl::info FLW 112 "$tie_nets spare tie nets dont_touch"
