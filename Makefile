@@ -20,7 +20,7 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
-	own-checks scan-sim xcheck pads-check bonding bench-cycles gate-duty power-groups gate-report pad-cell-drc signoff top-layer-listing views picture \
+	own-checks scan-sim xcheck pads-check spare-count spare-report base-checksums bonding bench-cycles gate-duty power-groups gate-report pad-cell-drc signoff top-layer-listing views picture \
 	route-demand
 
 synth:
@@ -33,8 +33,10 @@ floorplan-size: synth
 		[ -n "$$(find flow/config.mk flow/floorplan.mk flow/pads flow/hooks -newer $(RESULTS)/2_1_floorplan.odb)" ]; then \
 		$(ORFS) clean_floorplan; fi
 
+# every spare cluster and revision cell, counted by name once the floorplan step has run
 floorplan: floorplan-size
 	$(ORFS) floorplan
+	$(MAKE) --no-print-directory spare-count SPARE_ODB=$(RESULTS)/2_floorplan.odb
 
 place: floorplan
 	$(ORFS) place
@@ -89,7 +91,7 @@ check-floorplan:
 
 # checks of the targets that the sign-off command does not measure
 CHECKS = $(CURDIR)/build/checks
-OWN_CHECKS = pads-check check-floorplan xcheck bench-cycles scan-sim
+OWN_CHECKS = pads-check check-floorplan spare-count spare-report xcheck bench-cycles scan-sim
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -s $$check || failed=1; done; exit $$failed
 
@@ -110,6 +112,22 @@ PADS_ODB ?= $(FINAL_ODB)
 pads-check:
 	@if [ -n "$(PADS_ODB)" ]; then openroad -no_init -python -no_splash -exit scripts/check_pads.py \
 		--odb $(PADS_ODB); else $(PYTHON) scripts/check_pads.py; fi
+
+# spare clusters and revision cells by name, on the final database unless SPARE_ODB is given
+SPARE_ODB ?=
+spare-count:
+	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_count.py --odb $(or $(SPARE_ODB),$(FINAL_ODB))
+
+# clusters, spare cells by type and the farthest register from a spare flip-flop of its clock,
+# on the placed database unless SPARE_ODB is given
+spare-report:
+	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_report.py --odb $(or $(SPARE_ODB),$(PLACED)) \
+		--out $(CHECKS)/spare_report.txt
+
+# a checksum of each layer below Metal1 of the finished GDS, which a metal-only change must keep
+GDS ?= $(GDS_FINISHED)
+base-checksums:
+	@$(PYTHON) scripts/base_layer_checksums.py --gds $(GDS) --out $(CHECKS)/base_layers.txt
 
 # bond pad centres for the package and the bonding diagram, from the routed database
 BONDING = $(CURDIR)/build/bonding
