@@ -159,8 +159,10 @@ place-report: place
 		TIMING_CORNER=fast
 	printf 'read_db %s\nwrite_def %s\n' $(RESULTS)/3_place.odb $(RESULTS)/3_place.def > $(WORK_HOME)/write_def.tcl
 	$(OPENROAD) -no_init -exit $(WORK_HOME)/write_def.tcl
+	openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_report.py --odb $(RESULTS)/3_place.odb \
+		--out $(CHECKS)/spare_report.txt --boxes $(WORK_HOME)/spare_boxes.txt
 	klayout -zz -r scripts/layout_png.py -rd layout=$(RESULTS)/3_place.def -rd lefs=$(PICTURE_LEFS) \
-		-rd png=$(WORK_HOME)/jinhua_corr_place.png
+		-rd png=$(WORK_HOME)/jinhua_corr_place.png -rd boxes=$(WORK_HOME)/spare_boxes.txt
 
 # global-route demand: nets across the gap between the bank columns, and a picture of
 # the guide length in each tile

@@ -1,6 +1,10 @@
 """Small picture of a placed DEF.
 
 klayout -zz -r scripts/layout_png.py -rd layout=DEF -rd lefs=A.lef,B.lef -rd png=OUT [-rd width=900]
+    [-rd boxes=FILE]
+
+FILE holds one box a line in um (x1 y1 x2 y2), drawn in red with a 12 um margin so
+that a cluster of a few cells shows at this scale.
 """
 import pya
 
@@ -39,6 +43,20 @@ for cell in layout_object.each_cell():
         texts = [shape for shape in cell.shapes(index).each(pya.Shapes.STexts)]
         for shape in texts:
             cell.shapes(index).erase(shape)
+marks = globals().get("boxes")
+if marks:
+    # drawn one level down, since the top cell's own shapes are hidden below
+    top = view.active_cellview().cell
+    marks_cell = layout_object.create_cell("MARKS")
+    top.insert(pya.CellInstArray(marks_cell.cell_index(), pya.Trans()))
+    marked = layout_object.layer(pya.LayerInfo(999, 0, "MARK"))
+    with open(marks) as listing:
+        for line in listing:
+            x1, y1, x2, y2 = (float(value) for value in line.split())
+            marks_cell.shapes(marked).insert(pya.DBox(x1 - 12, y1 - 12, x2 + 12, y2 + 12))
+    shown["MARK"] = (0xd00000, 0xd00000)
+    view.add_missing_layers()
+
 view.max_hier()
 view.min_hier_levels = 1
 layer = view.begin_layers()
@@ -51,7 +69,7 @@ while not layer.at_end():
         frame, fill = shown[key]
         props.frame_color = frame
         props.fill_color = fill
-        props.dither_pattern = 0 if key == "OUTLINE" else 5
+        props.dither_pattern = 0 if key in ("OUTLINE", "MARK") else 5
         props.transparent = key != "OUTLINE"
     view.set_layer_properties(layer, props)
     layer.next()

@@ -34,6 +34,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=os.path.join(RESULTS, "3_place.odb"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--boxes", help="file for each placed cluster's box in um, for a picture")
     args = parser.parse_args()
 
     if not os.path.exists(args.odb):
@@ -56,6 +57,7 @@ def main():
     lines += ["cluster          x um      y um  cells  placed", ""]
     types = collections.Counter()
     spare_flops = []
+    boxes = []
     for cluster in rtl["clusters"]:
         insts = [block.findInst(f"{cluster['path']}.{cell['name']}") for cell in rtl["cluster_cells"]]
         found = [inst for inst in insts if inst is not None]
@@ -67,6 +69,9 @@ def main():
             x = sum(point[0] for point in points) / len(points)
             y = sum(point[1] for point in points) / len(points)
             lines.append(f"{cluster['name']:<14} {x:>7.1f}  {y:>8.1f}  {len(found):>5}  {len(placed):>6}")
+            edges = [inst.getBBox() for inst in placed]
+            boxes.append((min(box.xMin() for box in edges) / dbu, min(box.yMin() for box in edges) / dbu,
+                          max(box.xMax() for box in edges) / dbu, max(box.yMax() for box in edges) / dbu))
         else:
             lines.append(f"{cluster['name']:<14} {'-':>7}  {'-':>8}  {len(found):>5}  {0:>6}")
         if len(placed) != len(rtl["cluster_cells"]):
@@ -146,6 +151,10 @@ def main():
         problems.append(f"{len(unplaced)} registers not placed")
     if not registers or not spare_flops:
         problems.append("no registers or no placed spare flip-flops found")
+
+    if args.boxes:
+        with open(args.boxes, "w") as listing:
+            listing.writelines(f"{x1:.2f} {y1:.2f} {x2:.2f} {y2:.2f}\n" for x1, y1, x2, y2 in boxes)
 
     lines.append("")
     lines += [f"FAIL {problem}" for problem in problems] or ["PASS"]
