@@ -4,6 +4,16 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# sram clock pins
+# the estimates before routing read hold at the SRAM inputs up to 0.10 ns better than the
+# extraction after it (run 60), enough to use up the repair margin at two write data pins.
+# the SRAM clock pins get 0.10 ns more hold uncertainty than clk, so that every repair keeps
+# that gap. an uncertainty on a pin replaces the clock's, so its setup value is repeated.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] \
+  -filter "lib_pin_name =~ ?_CLK"]
+set_clock_uncertainty -setup 0.22 $sram_clock_pins
+set_clock_uncertainty -hold 0.15 $sram_clock_pins
+
 # board and variation
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

@@ -6,6 +6,7 @@
 if {![env_var_equals ROUTE_ECO 1]} {
   return
 }
+set sram_hold_script [file normalize [file join [file dirname [info script]] .. .. scripts sram_input_hold.tcl]]
 
 # extract_parasitics rewrites the router's patch wires into shapes that the router
 # then refuses (DRT-1010), so the routed database is extracted in a session of its
@@ -163,6 +164,13 @@ proc eco_round {round} {
     }
     if {$round == 0 || [sta::worst_slack_cmd min] < 0} {
       repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
+      # the repair takes a hold buffer out again when its driver's slew rises by over
+      # 20 %, and that slew is compared between the extraction and the placement
+      # estimate of the shortened net. the net then stays on its estimate, which read
+      # 0.06 ns more hold than the extraction at SRAM write data (run 60), and a pass
+      # that keeps no buffer ends the repair. a second call compares estimate with
+      # estimate and keeps those buffers.
+      repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
     }
     eco_limits
   } message]} {
@@ -222,6 +230,7 @@ proc eco_round {round} {
 # rounds go on while the extraction shows a miss that a round can take: negative
 # slack, or a limit broken at a pin other than a pad's
 eco_extract eco_before
+set extraction eco_before
 for {set round 0} {$round < $::env(ROUTE_ECO_ROUNDS)} {incr round} {
   if {$round > 0 && [llength [eco_limit_pins]] == 0 &&
       [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
@@ -240,4 +249,15 @@ for {set round 0} {$round < $::env(ROUTE_ECO_ROUNDS)} {incr round} {
     break
   }
   eco_extract eco_after_$round
+  set extraction eco_after_$round
 }
+
+# sram inputs on the last extraction, in the functional sign-off constraints
+set stem $::env(RESULTS_DIR)/5_2_route_sram_hold
+write_db $stem.odb
+set ::env(SRAM_HOLD_ODB) $stem.odb
+set ::env(SRAM_HOLD_SPEF) $::env(RESULTS_DIR)/5_2_route_$extraction
+set ::env(SRAM_HOLD_SDC) [file join [file dirname $::env(FLOW_SDC_FILE)] func.sdc]
+set ::env(SRAM_HOLD_REPORT) $::env(REPORTS_DIR)/sram_input_hold.txt
+exec [info nameofexecutable] -no_init -no_splash -exit $sram_hold_script >@ stdout 2>@ stderr
+file delete $stem.odb
