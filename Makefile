@@ -173,13 +173,15 @@ route-demand:
 		--png $(WORK_HOME)/jinhua_corr_route_demand.png
 
 # the whole sign-off on the routed, filled chip, then the checks of the project's own
-# the whole run writes its figures to runs/signoff.csv, which is then committed
+# the whole run writes its figures to runs/signoff.csv, which is then committed, and
+# the base layers' checksums of the finished GDS are written for a later metal-only change
 SIGNOFF_OUT ?= build/signoff/jinhua_corr
 SIGNOFF_FLAGS ?= --record
 signoff: gds
 	signoff run signoff/jinhua_corr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
-		$(MAKE) --no-print-directory top-layer-listing || status=1; exit $$status
+		$(MAKE) --no-print-directory top-layer-listing || status=1; \
+		$(MAKE) --no-print-directory base-checksums || status=1; exit $$status
 
 # the routing item top_layer against the signal pads' bond pads, from the whole run's report
 top-layer-listing: bonding

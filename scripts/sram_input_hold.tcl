@@ -1,7 +1,7 @@
 # started by flow/hooks/route_eco.tcl in a session of its own
 foreach name {SRAM_HOLD_ODB SRAM_HOLD_SPEF SRAM_HOLD_SDC SRAM_HOLD_REPORT SLOW_LIB_FILES FAST_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    utl::error FLW 110 "$name is not set"
+    utl::error FLW 120 "$name is not set"
   }
 }
 
@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   set spef $::env(SRAM_HOLD_SPEF)_$corner.spef
   if {![file readable $spef]} {
-    utl::error FLW 110 "$spef: no extraction for the $corner corner"
+    utl::error FLW 120 "$spef: no extraction for the $corner corner"
   }
   read_spef -corner $corner $spef
 }
@@ -26,7 +26,7 @@ foreach corner {slow fast} {
 # inputs
 set srams [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 if {[llength $srams] == 0} {
-  utl::error FLW 111 "no SRAM instances in $::env(SRAM_HOLD_ODB)"
+  utl::error FLW 121 "no SRAM instances in $::env(SRAM_HOLD_ODB)"
 }
 set kinds {DIN data BM data ADDR address MEN enable WEN enable REN enable}
 set pins {}
@@ -37,7 +37,7 @@ foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
   }
 }
 if {[llength $pins] == 0} {
-  utl::error FLW 111 "no data, address or enable inputs on the [llength $srams] SRAMs"
+  utl::error FLW 121 "no data, address or enable inputs on the [llength $srams] SRAMs"
 }
 
 # worst path to each input
@@ -56,7 +56,7 @@ foreach pin $pins {
   }
 }
 if {[llength $timed_pins] == 0} {
-  utl::error FLW 112 "every SRAM input is tied, so nothing is timed"
+  utl::error FLW 122 "every SRAM input is tied, so nothing is timed"
 }
 
 # an extraction of another database leaves these nets without parasitics
@@ -77,7 +77,7 @@ foreach pin $timed_pins {
   }
 }
 if {$bare > 0} {
-  utl::error FLW 112 "$bare driven SRAM inputs on nets that $::env(SRAM_HOLD_SPEF) does not annotate"
+  utl::error FLW 122 "$bare driven SRAM inputs on nets that $::env(SRAM_HOLD_SPEF) does not annotate"
 }
 set holds [endpoint_slacks $timed_pins min fast]
 set setups [endpoint_slacks $timed_pins max slow]
@@ -121,7 +121,7 @@ foreach pin $pins {
   }
 }
 if {[llength $untimed] > 0} {
-  utl::error FLW 112 "[llength $untimed] driven SRAM inputs without a hold or setup check, first [lindex $untimed 0]"
+  utl::error FLW 122 "[llength $untimed] driven SRAM inputs without a hold or setup check, first [lindex $untimed 0]"
 }
 
 set report [open $::env(SRAM_HOLD_REPORT) w]
@@ -135,7 +135,7 @@ set summary [format "summary: %d SRAMs, %d inputs (%d tied), worst hold %.3f ns 
   $worst_hold $worst_hold_pin $worst_setup $worst_setup_pin $short $target]
 puts $report $summary
 close $report
-utl::info FLW 113 $summary
+utl::info FLW 123 $summary
 if {$short > 0} {
-  utl::warn FLW 114 "$short SRAM inputs hold under $target ns at the fast corner"
+  utl::warn FLW 124 "$short SRAM inputs hold under $target ns at the fast corner"
 }
