@@ -4,7 +4,8 @@ Jinhua-CORR own checks
 The sign-off command measures most targets of Jinhua-CORR. The targets that
 it does not measure are checked by the project's own scripts, which
 ``make own-checks`` runs on the built chip: ``pads-check``,
-``check-floorplan``, ``xcheck``, ``bench-cycles`` and ``scan-sim``.
+``check-floorplan``, ``spare-count``, ``spare-report``, ``xcheck``,
+``bench-cycles`` and ``scan-sim``.
 ``make signoff`` runs them after the whole sign-off run, and then
 ``top-layer-listing``. The chip is one level, so flat timing across a
 hierarchy does not apply.
@@ -55,6 +56,24 @@ Checks
        channel N, gap, readout strip) is printed as a REGION line. No signal
        wire may run above Metal5 or in the notch, and the check fails when
        the routed database holds no signal wiring.
+   * - ``spare-count``
+     - The names of the spare clusters and revision cells are read from the
+       RTL (``rtl/spare_cluster.sv``, ``rtl/revision_cell.sv`` and their
+       instances). On ``SPARE_ODB`` (by default ``FINAL_ODB``) every cell
+       must be there by name with its master or its scan twin, every tied
+       pin on its own cluster's tie, every spare logic output and revision
+       tiehi output unconnected, each revision tielo on the data path of a
+       ``ring_word`` register, and every cell placed and on VDD and VSS.
+       ``make floorplan`` runs it on ``2_floorplan.odb``.
+   * - ``spare-report``
+     - On ``SPARE_ODB`` (by default ``3_place.odb``) each register's clock
+       is traced back through buffers, inverters and clock gates to its
+       source. Every register must lie within 200 um, straight line between
+       cell centres, of a spare flip-flop on the same clock; the registers
+       of the divided readout clock are counted apart. The report in
+       ``build/checks/spare_report.txt`` lists the clusters with their
+       places, the cells by type, and the farthest register of each clock
+       with its straight-line and Manhattan distances.
    * - ``bench-cycles``
      - The testbench's workload run, built with Verilator. The tap register
        to bank write must take at most 6 cycles on each of the eight banks,

@@ -12,7 +12,11 @@ the plan added items R10 to R12. Their testbench runs passed in the bench of
 the whole sign-off run of run 11. A review of the release 1.1 outline, which
 keeps the frozen RTL in a smaller core, added items R13 to R15, whose fixes
 are part of that outline. A review of the release 1.2 power plan, which puts
-the rarely loaded registers behind clock gates, added items R16 to R18.
+the rarely loaded registers behind clock gates, added items R16 to R18. A
+review of the release 1.3 plan, which adds spare cells, a revision number
+and hold margin at the SRAM inputs, added items R19 to R23. R20 and R21
+concern the first change of the metal layers alone, whose tests belong to
+that release.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +267,50 @@ the rarely loaded registers behind clock gates, added items R16 to R18.
        gates).
      - ``make power-groups`` by group after the tree and on the routed
        chip, against release 1.1 on the same activity.
+   * - R19
+     - The stock floorplan step removes every cell whose output reaches
+       nothing, which is every spare and every revision tiehi. Its tie
+       repair replaces each cluster tie and revision tielo by new ties named
+       after their loads, and buffer removal at the floorplan and at global
+       placement takes the spare buffer. Made dont_touch instead, the spare
+       flip-flops stop scan replacement, scan stitching and the clock tree
+       builder, and ``global_connect`` gives dont_touch cells no supply.
+     - serious
+     - Synthesis keeps each spare and revision cell. The floorplan step
+       marks all of them dont_touch before its repairs, releases the spare
+       flip-flops for scan replacement, and marks the clusters' tie nets
+       dont_touch. The supply step clears the flag around ``global_connect``
+       and sets it again (specification, section Spare cells and revision
+       number).
+     - ``make spare-count`` after the floorplan step (part of ``make
+       floorplan``) and on the final database (own checks), each seen to
+       fail on release 1.2's database and on a copy with one spare cell
+       removed. The scan shift of both chains with the spare flip-flops in
+       them (``make scan-sim``), the grid and LVS checks of sign-off.
+   * - R20
+     - A later revision's ``gate_low`` bit resets to 0, so on a module whose
+       GATE is active low the first bin boundaries after RST_N see GATE
+       and start an integration and a full frame before the host's first
+       ring load can take effect.
+     - serious
+     - That revision also holds GATE low until the core has applied its
+       first configuration load after RST_N, and its revision number tells
+       the host which rule applies.
+     - Not in release 1.3. The bench runs of that revision cover it.
+   * - R21
+     - The change of R20 needs two muxes, and the clusters beside the ring
+       held one each.
+     - minor
+     - Two muxes in every cluster and three clusters beside the ring, one
+       on the ring clock and two on ``clk`` with the configuration's reset.
+     - ``make spare-report`` lists the cells by type and cluster. The change
+       itself belongs to the next revision.
+   * - R22
+     - The lane channel registers at the west end, where the read data
+       registers of B2 and B6 begin, lie about 320 um from a cluster at the
+       middle of the channel, beyond the 200 um rule.
+     - minor
+     - Five clusters along each lane channel, eight in the hub and three in
+       the gap column; the rule is measured on the placed database.
+     - ``make spare-report`` on the placed database of every run: the
+       farthest register from a spare flip-flop of its clock.

@@ -198,9 +198,11 @@ nothing, and the status word that it loads has ``refused`` set.
      - 0
      - GATE as last synchronized
    * - 7:5
-     -
+     - ``revision``
      - 0
-     - 0
+     - revision of the metal layers, 0 in the base layers. A later revision
+       that changes the metal layers alone gives its own number here, and
+       the host reads it to know which rules of that revision apply
    * - 15:8
      - ``applied``
      - 0
@@ -212,8 +214,9 @@ nothing, and the status word that it loads has ``refused`` set.
      - bin number, low 16 bits, counted from 0 in the first bin after a
        reset (specification, section Latencies at the pins)
 
-Bits 0 and 1 are current at the load. Bits 2 to 31 come from a copy that
-the core sends over a request and acknowledge handshake. While ``ring_clk``
+Bits 0 and 1 are current at the load, and the revision is a constant of
+the layout. Bits 2 to 4 and 8 to 31 come from a copy that the core sends
+over a request and acknowledge handshake. While ``ring_clk``
 runs, the copy is refreshed every three ``ring_clk`` cycles and is less than
 six cycles old at a load. After ``ring_clk`` has stopped, the first six edges
 can still carry a copy taken before the stop.

@@ -890,6 +890,128 @@ with a 330 um net to the subtree on the other; in run 59 that clocked lane
 The tree builder puts the gates and the SRAMs on one tree of their own, in
 clusters of 8 (``CTS_ARGS`` in ``flow/config.mk``).
 
+Spare cells and revision number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core holds 26 clusters of spare cells for a change of the metal layers
+alone. A cluster is an instance of ``spare_cluster``, a module of 16 kit
+cells on about 73 um of one row (276 um2 with the scan flip-flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - In the base layers
+   * - ``sg13g2_dfrbp_1``, replaced by ``sg13g2_sdfrbp_1`` in scan insertion
+     - 2
+     - clock on its region's ungated clock, reset on the reset of the
+       registers beside it, D tied low, in a scan chain
+   * - ``sg13g2_mux2_1``
+     - 2
+     - inputs tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs tied high
+   * - ``sg13g2_xor2_1``
+     - 1
+     - inputs tied low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - inputs tied high
+   * - ``sg13g2_inv_1``
+     - 2
+     - input tied low
+   * - ``sg13g2_buf_4``
+     - 1
+     - input tied low
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - the cluster's own ties, 14 and 13 pins
+
+No spare output drives anything. The cells are named in the RTL
+(``u_core.u_spare_<place>.u_nand0`` and so on), so both netlists and the
+layout carry the same names, and the equivalence checks and the RTL check
+match them by name.
+
+.. list-table:: Places
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Clusters
+     - Place
+     - Clock and reset of the flip-flops
+   * - ``chs0`` to ``chs4``
+     - channel S, evenly along its length at mid height
+     - ``clk``, ``rst_core_n``
+   * - ``chn0`` to ``chn4``
+     - channel N, the same
+     - ``clk``, ``rst_core_n``
+   * - ``hub0`` to ``hub7``
+     - hub, two rows of four between the halos of H0 and H1
+     - ``clk``, ``rst_core_n``
+   * - ``gap0``, ``gap1``, ``gap2``
+     - gap column, its south, middle and north parts
+     - ``clk``, ``rst_core_n``
+   * - ``cfg0``, ``cfg1``
+     - gap column beside the ring and the GATE synchronizer
+     - ``clk``, ``rst_cfg_n`` (RST_N alone, the reset of the configuration's
+       core copy)
+   * - ``ring``
+     - between ``cfg0`` and ``cfg1``
+     - ``ring_clk`` after the test clock mux, ``rst_ring_n``
+   * - ``ro0``, ``ro1``
+     - readout strip, 60 um west and east of the rd_clk stage
+     - ``clk``, ``rst_core_n``
+
+``flow/floorplan.py`` derives each place from the floorplan's regions and
+writes it to ``SPARE_PLACES`` in ``flow/floorplan.mk``. The floorplan step
+(``flow/hooks/spare_place.tcl``) puts each cluster on the row at its place,
+flip-flops at the ends and the ties in the middle, with the status FIRM, so
+placement and every repair leave it there. The places follow one rule:
+every register on ``clk`` lies within 200 um of a spare flip-flop on
+``clk``, and every register on the ring clock within 200 um of one on the
+ring clock, by the straight-line distance between cell centres on the
+placed database. ``make spare-report`` measures it and also gives the
+Manhattan distance. The readout's output stage on the divided clock
+(``rd_div``, 10 registers) has no spare, since a change there would also
+change the balanced readout timing. The three clusters beside the ring
+hold what a change of the configuration word needs: a ring flip-flop,
+four ``clk`` flip-flops that keep their state through a core reset, six
+muxes and three XORs.
+
+The stock floorplan step removes every cell whose output reaches nothing,
+replaces each tie cell by new ones named after its loads, and removes
+buffers, and placement removes buffers again. Synthesis therefore keeps
+each spare and revision cell (``keep``), and the floorplan step marks all
+of them dont_touch before those repairs (``flow/hooks/spare_keep.tcl``).
+Scan replacement must delete and recreate the spare flip-flops, so it
+clears their dont_touch first. Once stitched their Q drives the chain, and
+the clock tree builder can connect their clock pins. The 52 tie nets of the
+clusters are dont_touch, since each drives 13 or 14 pins, over the Liberty
+fanout limit of 8, and a repair that split one would move tied pins to new
+tie cells. ``global_connect`` passes over dont_touch cells, so the supply
+step clears the flag, connects VDD and VSS, and sets it again. The spare
+cells then draw from the rails like every other cell.
+
+``make spare-count`` checks by name, after the floorplan step and on the
+final database, that every cell of every cluster and revision cell is
+there with its master, that each tied pin is still on its own cluster's
+tie, that the revision nets reach the ring register, and that every cell
+is placed and on VDD and VSS. The structure check of sign-off needs no
+entry for the spares. Their unloaded outputs are not among the items that
+it judges (constant and unread ports, latches, loops and drivers).
+
+Status bits 7:5 are the revision number, 0 in these base layers. Each bit
+comes from a ``revision_cell``: an ``sg13g2_tielo`` that drives the bit's
+net into the load mux of ring register ``ring_word[5 + i]``, and an
+``sg13g2_tiehi`` beside it with its output open. A later revision moves
+the net from the tielo to the tiehi in metal alone. Synthesis sees the
+cells as black boxes, so it cannot fold the constant into the ring
+register's logic. The six cells sit on the row above the ring's spare
+cluster, where placement draws the ring's status load.
+
 SRAM models by corner
 ~~~~~~~~~~~~~~~~~~~~~
 
