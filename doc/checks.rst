@@ -93,6 +93,23 @@ the gap, against the gap's Metal2 and Metal4 tracks, and draws the guide
 length of each 10 um tile against its track length on Metal2 to Metal5. It
 fails on a database without guides.
 
+``make base-checksums`` is a record, not a check, and ``make signoff`` runs
+it last. For every layer below Metal1 in the kit's layer list
+(``sg13g2.lyp``: wells, active, poly, implants, contacts and their fill
+datatypes), it flattens and merges the finished GDS and writes a SHA-256 of
+the polygons in a canonical order to ``build/checks/base_layers.txt``. Two
+GDS files that draw the same shapes give the same sums whatever their
+hierarchy. It fails on a layer of the GDS that the kit's list does not
+name. A copy with one Activ shape moved by 0.2 um changed the Activ sum
+alone.
+
+The route step writes ``reports/sram_input_hold.txt``: every SRAM data,
+address and enable input with its hold slack at the fast corner and its
+setup slack at the slow corner, in ``func.sdc`` on the last extraction of
+the repair after routing. A pin under +0.05 ns of hold gives a warning.
+The report stops the step when it finds no SRAM, no timed input, or an
+input on a net that the extraction does not cover.
+
 ``make gate-duty`` is a report of the RTL's clock gates. It builds the
 locked testbench's workload run in Verilator with a probe bound into every
 ``clock_gate`` instance, and prints each gate's enable duty over the whole

@@ -314,3 +314,24 @@ that release.
        the gap column; the rule is measured on the placed database.
      - ``make spare-report`` on the placed database of every run: the
        farthest register from a spare flip-flop of its clock.
+   * - R23
+     - The plan sought the SRAM hold shortfall in the SRAM model that the
+       flow loads, but the flow and sign-off load the kit's one fast SRAM
+       model, and the flow's own extraction after routing already read
+       sign-off's figure (+0.022 ns before its repair, +0.021 ns after, at a
+       margin of 0.05 ns). Finding the cause alone gives no margin.
+     - minor
+     - The cause is in the hold repair after routing. It inserts a delay
+       cell at each short pin and takes it out again, because the driver's
+       slew rises by more than 20 % when the extraction before the insertion
+       is compared with a placement estimate of the shortened net after it.
+       The net then stays on that estimate, which reads about 0.06 ns more
+       hold than the extraction, and the repair ends. The flow's
+       constraints give the 18 SRAM clock pins a hold uncertainty of
+       0.15 ns, 0.10 ns above that of ``clk``, which covers the largest gap
+       between the placement estimate and the extraction at an SRAM input
+       on run 60's database (0.100 ns). The sign-off constraints are
+       unchanged.
+     - The route step's report of every SRAM input
+       (``reports/sram_input_hold.txt``) from its last extraction, and
+       sign-off's hold at the fast corner.

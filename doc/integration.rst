@@ -6,12 +6,13 @@ more chips behind its sensor board, chains their configuration rings and
 reads the byte stream of each chip with its own receiver. The pins and their
 timing are given in the Jinhua-CORR interface.
 
-These notes give release 1.2 (commit 22157ee), whose rarely loaded
-registers are behind clock gates, on a 2,389 x 2,170 um die. Its measured
-figures come from run 60, a clean checkout of that commit through ``make
-signoff``, ``make views`` and the release run. Release 1.1 (commit 79d8c2a,
-2,417 x 2,170 um) and release 1.0 (commit 851819e, 3,034 x 2,170 um) have
-their own notes at those commits. The west side, the supplies' voltages, the pins and
+These notes give release 1.3 (commit 1b12813), which adds spare cells for
+a change of the metal layers alone and a revision number in the status
+word, on a 2,396 x 2,170 um die. Its measured figures come from run 62, a
+clean checkout of that commit through ``make signoff``, ``make views`` and
+the release run. Release 1.2 (commit 22157ee, 2,389 x 2,170 um), release
+1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit 851819e,
+3,034 x 2,170 um) have their own notes at those commits. The west side, the supplies' voltages, the pins and
 the interface's timing are the same in every release.
 
 Supplies and pads
@@ -66,50 +67,46 @@ The power is that of the final netlist at the typical corner (1.2 V, 25 C)
 with the activity of the testbench's sustained workload. The drop is static,
 with the seven VDD and seven VSS pads held at ideal supplies.
 
-.. list-table:: Power and static drop at the sustained workload, run 60 (commit 22157ee)
+.. list-table:: Power and static drop at the sustained workload, run 62 (commit 1b12813)
    :header-rows: 1
 
    * - Item
      - Figure
-     - Release 1.1 (run 49)
+     - Release 1.2 (run 60)
    * - Total power
+     - 72.15 mW
      - 70.69 mW
-     - 89.7 mW
    * - SRAMs
      - 25.84 mW
-     - 25.8 mW
+     - 25.84 mW
    * - Clock network
+     - 19.32 mW
      - 18.17 mW
-     - 29.9 mW
    * - Registers
+     - 11.70 mW
      - 11.41 mW
-     - 18.9 mW
    * - Combinational logic
+     - 2.28 mW
      - 2.27 mW
-     - 2.1 mW
    * - Pad cells
      - 13.01 mW
-     - 13.0 mW
+     - 13.01 mW
    * - Leakage, included above
-     - 0.009 mW
+     - 0.010 mW
      - 0.009 mW
    * - Worst static drop on VDD
-     - 4.27 mV (0.356 %), at a leaf buffer of the register tree at
-       (880.6, 646.9) um
-     - 5.51 mV (0.46 %)
+     - 5.64 mV (0.470 %), at a clock repeater in the gap column at
+       (1,267.0, 828.3) um
+     - 4.27 mV (0.356 %)
    * - Worst static drop on VSS
-     - 5.24 mV (0.437 %), at the first tree buffer below a copy of lane 4's
-       gate at (480.2, 1,361.2) um
-     - 6.3 mV (0.52 %)
+     - 5.38 mV (0.448 %), at a clock tree load at (1,145.5, 1,361.2) um
+     - 5.24 mV (0.437 %)
 
-The sign-off run and the release run of run 60 gave the same figures. By
-register group, with the same activity and the typical extraction (``make
-power-groups`` on the routed database of run 60), the clock network draws
-16.97 mW, 0.26 mW of it in the 61 clock gates, and the registers behind the
-new gates draw little: tap line 0.02, stage counts 0.11, readout FIFO 0.05
-and readout requests 0.01 mW. The lane pipelines, behind the lane gates
-since release 1.0, draw 3.52 mW, the bank and history read data registers
-1.63 and 0.53 mW, the lane totals 0.43 mW and the other registers 5.04 mW.
+The 52 spare flip-flops are clocked in every cycle like the other
+registers on the free tree, and the repairs added more hold cells at the
+SRAM inputs, so the clock network draws 1.15 mW more than in release 1.2.
+The run record of run 62 compares the two releases; the power by register
+group of release 1.2 is in the record of runs 59 and 60.
 That table's total is 70.60 mW; the run record of runs 59 and 60 gives it
 row by row. The SRAM power rests on the kit's typical SRAM models. The activity comes from a
 simulation without cell delays, so glitch power is left out. The drop
@@ -132,7 +129,7 @@ west along the north side.
 
 Every pad carries one 70 x 70 um bond pad (``bondpad_70x70``) on its outer
 edge, centred on the pad and 105 um inside the die edge. The bond pad pitch
-is 85 um on the west and east sides and 97.17 um on the south and north
+is 85 um on the west and east sides and 97.56 um on the south and north
 sides, where the pad positions are rounded down to whole micrometres, so
 that neighbouring bond pads there are 97 or 98 um apart. The eight empty
 sites beside the notch (east sites 13 to 16 and north sites 13 to 16, leads
@@ -143,7 +140,7 @@ revision. The readout pads take south sites 4 to 14 (leads 22 to 32), with
 specification, section Floorplan, gives the pad of every site.
 
 The bonding plan below gives the bond pad centre of every lead in um from the
-die origin, the lower left corner of the 2,389 x 2,170 um die. ``make
+die origin, the lower left corner of the 2,396 x 2,170 um die. ``make
 bonding`` writes it from the routed database (``FINAL_ODB``), together with
 the same rows as ``build/bonding/bonding_plan.csv`` for the package drawing,
 and draws the diagram. The net of a signal pad is the net on its ``pad`` pin,
@@ -154,8 +151,9 @@ nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
 name. The table and the diagram give the plan of the routed database of
-run 60 (commit 22157ee). The plans of release 1.1 (2,417 um die) and
-release 1.0 are in those releases' commits, 79d8c2a and 851819e.
+run 62 (commit 1b12813). The plans of release 1.2 (2,389 um die), release
+1.1 (2,417 um die) and release 1.0 are in those releases' commits, 22157ee,
+79d8c2a and 851819e.
 
 .. include:: bonding_table.rst
 
@@ -260,7 +258,7 @@ margins below are the slack of those checks. The receiver sees at least the
 interface's setup and hold plus the margin, and the clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold comes on top.
 
-.. list-table:: Readout at the pins in ``func``, run 60 (commit 22157ee)
+.. list-table:: Readout at the pins in ``func``, run 62 (commit 1b12813)
    :header-rows: 1
 
    * - Corner
@@ -269,22 +267,22 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - Setup seen, at least
      - Hold seen, at least
    * - slow
-     - +3.240 ns (``rd_data[0]``)
-     - +2.382 ns (``rd_data[4]``)
-     - 8.74 ns
+     - +3.103 ns (``rd_frame``)
+     - +2.379 ns (``rd_data[5]``)
+     - 8.60 ns
      - 3.88 ns
    * - typical
-     - +2.667 ns (``rd_data[0]``)
-     - +3.439 ns (``rd_data[4]``)
-     - 8.17 ns
+     - +2.592 ns (``rd_frame``)
+     - +3.437 ns (``rd_data[5]``)
+     - 8.09 ns
      - 4.94 ns
    * - fast
-     - +2.341 ns (``rd_data[0]``)
-     - +4.065 ns (``rd_data[4]``)
-     - 7.84 ns
-     - 5.57 ns
+     - +2.299 ns (``rd_frame``)
+     - +4.063 ns (``rd_data[5]``)
+     - 7.80 ns
+     - 5.56 ns
 
-The sign-off run and the release run of run 60 gave the same figures.
+The figures are those of run 62's ``make signoff``.
 
 Test mode and scan
 ------------------
@@ -333,11 +331,11 @@ Notch and empty sites
 
 The northeast corner of the core is reserved for the bias and quench-monitor
 block of a later revision (specification, section Floorplan). In die
-coordinates it runs from (1,432.80, 1,228.50) to (1,988.64, 1,799.28) um, so
-it is 555.84 um wide and 570.78 um high. It holds none of the chip's cells,
+coordinates it runs from (1,437.60, 1,228.50) to (1,995.84, 1,799.28) um, so
+it is 558.24 um wide and 570.78 um high. It holds none of the chip's cells,
 signal wires or supply straps. The flow covers it with a placement blockage
 and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
-and in the routed database of run 60 (commit 22157ee) the floorplan check
+and in the routed database of run 62 (commit 1b12813) the floorplan check
 finds no instance, signal wire or supply strap in the notch. Metal fill is
 drawn over it as over the rest of the die.
 
@@ -366,49 +364,51 @@ Known weaknesses
 ----------------
 
 None of these fails a check. The chip is not signed off. The sign-off run
-of run 60 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
+of run 62 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
 signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
 and the project's own floorplan check stands in for it. The release run of
-run 60 ended with ``SIGNOFF FAIL`` on the same item, because a release run
+run 62 ended with @RELEASE@ on the same item, because a release run
 admits no open item.
 
-.. list-table:: Known weaknesses, run 60 (commit 22157ee)
+.. list-table:: Known weaknesses, run 62 (commit 1b12813)
    :header-rows: 1
    :widths: 30 25 45
 
    * - Weakness
      - Figure
      - Consequence
-   * - Hold at the fast corner, from ``u_core.g_lane[3].u_lane.e4_sum[26]``
-       to the write data of bank B3
-     - +0.021 ns
-     - This is the least hold slack of either mode (release 1.1:
-       +0.057 ns). The flow repairs hold to 0.05 ns in its own session,
-       and sign-off reads this path lower; the cause was not analysed. It
-       ends at an SRAM input (next rows).
-   * - Setup at the slow corner, from the read data register of bank B2
-       through the accumulate adder of lane 2 to ``e4_sum[25]``
-     - +0.176 ns
-     - The least setup slack of either mode, about 2.4 % of the clock
-       period (release 1.1: +0.052 ns, release 1.0: +0.158 ns).
+   * - Setup at the slow corner, from the schedule register
+       ``lane_partner[6]`` through the stage select and prefix adder to
+       lane 6's coarse total ``total[10]``
+     - +0.110 ns
+     - The least setup slack of either mode, about 1.5 % of the clock
+       period (release 1.2: +0.176 ns). The path starts with a repair
+       buffer of drive 1 on eight loads (0.63 ns), which the repair after
+       routing left because its own view read +0.127 ns, above its 0.1 ns
+       margin (run record of run 62).
+   * - Spare flip-flops by Manhattan distance
+     - ten registers on ``clk`` more than 200 um from a spare flip-flop, at
+       most 227.3 um
+     - The rule is held on the straight-line distance (at most 169.3 um).
+       A change at lane 4's west end or in the middle band of the hub
+       needs a longer new wire than 200 um.
    * - Hold into the ten readout output registers on the falling edge of
        ``rd_div``
-     - +0.382 ns at the fast corner, +0.951 ns at the slow corner
+     - above the chip's least hold slack of +0.069 ns at every corner
      - The flow's session, with both corners loaded, cannot time these
        paths. The tree step measures them in sessions of one corner and
-       sizes the delay cells from the slack (50 cells in run 60,
+       sizes the delay cells from the slack (50 cells in run 62,
        ``reports/rd_hold_repair.txt``), so a later tree change is measured
        again rather than relying on a fixed count.
    * - Hold at the SRAM inputs at the fast corner, timed with the kit's
        -55 C SRAM model
-     - +0.021 ns and +0.023 ns at two write data pins (banks B3 and B5),
-       at least +0.05 ns at every other SRAM input (specification, section
-       SRAM models by corner)
+     - at least +0.069 ns in sign-off, +0.156 ns in the route step's report
+       (specification, section SRAM models by corner)
      - The slack rests on a model 15 C colder than the corner, since the
        kit has no -40 C SRAM model. An estimate from the kit's models puts
-       the difference at about 20 ps of hold requirement, about the whole
-       slack of those two pins; the constraints' 0.05 ns hold uncertainty
-       is counted before that slack.
+       the difference at about 20 ps of hold requirement, within the
+       constraints' 0.05 ns hold uncertainty, which is counted before that
+       slack.
    * - The sign-off DRC treats the kit's pad cells as black boxes
      - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
        Pad.fR_TM2), noted and not counted
@@ -451,8 +451,7 @@ own, because with several corners loaded in one session the model of the
 fast corner takes the slow corner's delays. The corners are those of
 sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 At the fast corner the SRAMs have their fast model at -55 C, as in the flow
-and in sign-off. On run 60's database the whole target took 91 s with
-``NUM_CORES=2``.
+and in sign-off. Run 62's views were written with ``NUM_CORES=4``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -511,7 +510,7 @@ the SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 views do the same: the typical SPEF is the extraction as written, and the
 slow and fast copies differ from it only in their ``*C_UNIT`` line. The
 extraction of run 60's database matched the typical one of its sign-off
-run line for line, the date aside.
+run line for line, the date aside; run 62's was not compared.
 
 The timing models carry setup and hold arcs of the inputs against ``clk``
 and ``ring_clk``, the latency of both clock trees as clock tree path arcs,

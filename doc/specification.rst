@@ -974,7 +974,11 @@ every register on ``clk`` lies within 200 um of a spare flip-flop on
 ``clk``, and every register on the ring clock within 200 um of one on the
 ring clock, by the straight-line distance between cell centres on the
 placed database. ``make spare-report`` measures it and also gives the
-Manhattan distance. The readout's output stage on the divided clock
+Manhattan distance. On the placed database of run 62 the farthest register
+on ``clk`` is 169.3 um from a spare flip-flop (one of lane 4's product
+registers beside H0 at the west core edge) and the farthest on the ring
+clock 115.6 um. By Manhattan distance ten registers on ``clk`` lie more
+than 200 um away, at most 227.3 um. The readout's output stage on the divided clock
 (``rd_div``, 10 registers) has no spare, since a change there would also
 change the balanced readout timing. The three clusters beside the ring
 hold what a change of the configuration word needs: a ring flip-flop,
@@ -1063,32 +1067,45 @@ of 0.05 ns covers.
 This is an estimate. No timing run with a -40 C SRAM model exists, since
 the kit has none.
 
-.. list-table:: Hold slack at the fast corner in ``func``, run 60 (commit 22157ee)
+.. list-table:: Hold slack at the fast corner in ``func``, run 62 (commit 1b12813)
    :header-rows: 1
 
    * - Paths
      - Worst slack
      - Path
-   * - All
-     - +0.0206 ns
-     - ``e4_sum[26]`` of lane 3 to ``B_DIN[26]`` of bank B3
-   * - Ending at an SRAM input
-     - +0.0206 ns, and +0.0225 ns at ``B_DIN[31]`` of bank B5; every
-       other SRAM input at least +0.05 ns
-     - the same path
-   * - Starting at an SRAM output
-     - +0.978 ns
-     - an output of bank B5 to its read data register ``rd_data[18]``
+   * - All (sign-off)
+     - +0.069 ns
+     - ``taps[19]`` of the tap line to the scan data input of a stage count
+   * - Ending at an SRAM input (route step's report)
+     - +0.156 ns
+     - ``e4_sum[11]`` of lane 0 to ``B_DIN[11]`` of bank B0
 
-The first row is sign-off's. The other two come from the same database,
-extraction and models, timed with ``func.sdc`` and propagated clocks in
-OpenSTA with the report limited to paths to the SRAMs' inputs and from
-their outputs. The sign-off run and the release run of run 60 gave the same
-sign-off figures. On the two SRAM inputs below +0.05 ns the estimated 20 ps
-of the colder model is about the whole slack. That slack is counted after
-the constraints' hold uncertainty of 0.05 ns, so the estimate would take
-less than half of the uncertainty and leave no negative slack. The SRAM
-paths' slack rests on the kit's SRAM models.
+No SRAM input is among sign-off's 25 worst hold paths at the fast corner,
+and every one is above the chip's least slack of +0.069 ns. The second row
+comes from the route step's report (``reports/sram_input_hold.txt``), which
+times every SRAM data, address and enable input in ``func.sdc`` on the last
+extraction of the repair after routing, scaled for each corner as
+sign-off scales its own. On run 60 that report and sign-off gave the same
++0.021 ns.
+
+In release 1.2 the repair after routing left two write data pins at
++0.021 and +0.023 ns although its margin was 0.05 ns. The repair inserted
+a delay cell at each and took it out again, because the driver's slew
+rose by more than 20 % when the extraction before the insertion was
+compared with a placement estimate of the shortened net after it. The net
+then stayed on that estimate, about 0.06 ns kinder than the extraction,
+and the repair ended. The flow's constraints (``flow/constraints/flow.sdc``)
+therefore give the 18 SRAM clock pins a hold uncertainty of 0.15 ns, 0.10 ns
+above that of ``clk``. That covers the largest gap between the placement
+estimate and the extraction at any SRAM input of run 60 (0.100 ns, median
+0.004 ns), so the repairs at the tree, at global route and after routing
+all leave the SRAM inputs that much further from the limit. The setup
+uncertainty of those pins stays 0.22 ns, since a pin's uncertainty
+replaces the clock's. The sign-off constraints are unchanged, and the
+SRAM inputs keep at least 0.915 ns of setup at the slow corner. The
+estimated 20 ps of the colder SRAM model is within both the 0.05 ns hold
+uncertainty and the slack above it. The SRAM paths' slack rests on the
+kit's SRAM models.
 
 Size and margins
 ----------------
@@ -1164,26 +1181,29 @@ Height under the notch
    B7, and five halos of 20 um (one over the readout strip and two in each
    channel) leave 200.18 um. That height is shared between the readout strip
    and the two lane channels in proportion to their cell areas, so that all
-   three start at one utilization across the core width. Their cells take
-   38,658 + 85,678 + 84,831 = 209,167 um^2, so the readout gets
-   38,658 x 200.18 / 209,167 = 37.00 um, rounded up to ten rows (37.80 um),
+   three start at one utilization across the core width. Their cells,
+   spare clusters included, take 39,436 + 85,172 + 85,255 = 209,863 um^2,
+   so the readout gets 39,436 x 200.18 / 209,863 = 37.62 um, rounded up to
+   ten rows (37.80 um),
    and the strip is 57.80 um high with the halo of B0 and B1. The other
    162.38 um is divided in the ratio of the cells of lanes 0 to 3
-   (85,678 um^2) to those of lanes 4 to 7 (84,831 um^2), 81.59 um to
-   80.79 um. With a halo on each side, channel S is 121.59 um between the
-   bank edges and channel N 120.79 um. Both are above the minimum of
+   (85,172 um^2) to those of lanes 4 to 7 (85,255 um^2), 81.15 um to
+   81.23 um. With a halo on each side, channel S is 121.15 um between the
+   bank edges and channel N 121.23 um. Both are above the minimum of
    2 x 20 + 4 x 3.78 = 55.12 um, two halos and four rows.
 
 Core width
    The width is the smallest multiple of the 0.48 um site at which the area
    outside the SRAMs, their halos and the notch holds the cells at 52 %. The
-   synthesized netlist gives 21,033 cells of 422,695 um^2, with every flop
+   synthesized netlist gives 21,050 cells of 427,402 um^2, with every flop
    counted as its scan flop, without the synthesis buffers that the
-   floorplan removes, and with a tie cell for every tied pin. At 52 % they
-   need 812,875 um^2. A width of 1,588.32 um leaves 813,029 um^2, a
-   utilization of 0.520, while one site less leaves 812,343 um^2. The notch
-   is then 555.84 x 570.78 um. At this width the bank columns leave a gap of
-   1,588.32 - 2 x 702.83 = 182.66 um, or 142.66 um outside the halos, above
+   floorplan removes, and with a tie cell for every tied pin. The 422 spare
+   and revision cells (7,171 um^2) count once each, their ties and buffer
+   included, since the flow keeps them as they are. At 52 % the cells need
+   821,927 um^2, and a width of 1,595.52 um, the smallest multiple of the
+   site that holds them, leaves 821,995 um^2, a utilization of 0.520. The
+   notch is then 558.24 x 570.78 um. At this width the bank columns leave a
+   gap of 1,595.52 - 2 x 702.83 = 189.86 um, or 149.86 um outside the halos, above
    the minimum of 120 um. The halos of H0 and H1 are 283.22 um apart, above
    the minimum of 40 um, so the macros fit without widening the core.
 
@@ -1198,15 +1218,15 @@ Die
    the repair at global route ended 0.24 ns worse (run 38), as the run
    record "Runs 22 to 38: the release 1.1 outline at placement and global
    route" gives. The core's west edge is at 400.32 um, the 320 + 80 = 400 um
-   margin rounded up to the site, so the die is 400.32 + 1,588.32 + 400 =
-   2,388.64 um wide, rounded up to 2,389 um, and the east margin is
-   400.36 um. The die is 2,389 x 2,170 um, or 5,184,130 um^2. The south and
-   north sides space their 18 sites over the 2,389 - 640 = 1,749 um between
-   the corner cells, at a pitch of 97.17 um.
+   margin rounded up to the site, so the die is 400.32 + 1,595.52 + 400 =
+   2,395.84 um wide, rounded up to 2,396 um, and the east margin is
+   400.16 um. The die is 2,396 x 2,170 um, or 5,199,320 um^2. The south and
+   north sides space their 18 sites over the 2,396 - 640 = 1,756 um between
+   the corner cells, at a pitch of 97.56 um.
 
 The figures above and in the table below are those that the floorplan script
-derives from the synthesized netlist of release 1.2, here that of commit
-22157ee (run 60). The free area of a region excludes the SRAMs, their halos
+derives from the synthesized netlist of release 1.3, here that of commit
+1b12813 (run 62). The free area of a region excludes the SRAMs, their halos
 and the notch.
 
 .. list-table:: Regions at the start of placement
@@ -1217,36 +1237,36 @@ and the notch.
      - Cell area (um^2)
      - Utilization
    * - hub
-     - 401,226
-     - 213,528
-     - 0.532
+     - 404,014
+     - 215,885
+     - 0.534
    * - channel S
-     - 129,591
-     - 85,678
-     - 0.661
+     - 129,476
+     - 85,172
+     - 0.658
    * - channel N
-     - 128,320
-     - 84,831
-     - 0.661
+     - 129,604
+     - 85,255
+     - 0.658
    * - gap
-     - 93,853
-     - none
-     - 0
+     - 98,590
+     - 1,655 (spare clusters)
+     - 0.017
    * - readout strip
-     - 60,038
-     - 38,658
-     - 0.644
+     - 60,311
+     - 39,436
+     - 0.654
    * - core
-     - 813,029
-     - 422,695
+     - 821,995
+     - 427,402
      - 0.520
 
-The gap counts in the free area of the core and has no units of its own, so
+The gap counts in the free area of the core and holds only spare clusters, so
 every other region starts above 52 %, and the gap takes what spreads from
 the channels and the hub. The readout strip starts a little below the
 channels because its height is rounded up to whole rows. Global placement
 spreads the cells to a target density of 0.72, because at 0.62 it pushed
-lane logic out of the channels, which start at 0.661 between two bank rows
+lane logic out of the channels, which start at 0.658 between two bank rows
 (0.649 in release 1.1), into the hub, the notch and the other channel (runs
 22 to 36 of the run record "Runs 22 to 38: the release 1.1 outline at
 placement and global route").
@@ -1260,6 +1280,8 @@ allows and recovers that band, so its die of 2,417 x 2,170 um
 Release 1.2 keeps that arrangement. Its clock gates removed the enable
 muxes, so the cells fell from 23,007 (440,785 um^2) to 20,564
 (418,012 um^2), and the prefix adders of the coarse lane totals (section
-Clock gates) brought them back to 21,033 (422,695 um^2). The core
-narrowed from 1,616.64 um to 1,588.32 um, and the die of 5,184,130 um^2 is
-21 % smaller than that of release 1.0.
+Clock gates) brought them back to 21,033 (422,695 um^2), on a core
+1,588.32 um wide and a die of 5,184,130 um^2. Release 1.3 adds the spare and
+revision cells, 21,050 cells in all (427,402 um^2), and its core of
+1,595.52 um and die of 5,199,320 um^2 are 21 % smaller than those of
+release 1.0.

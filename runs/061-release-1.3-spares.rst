@@ -100,3 +100,23 @@ at lane 6's operand register ``e2_b[4]``, placed with the crossbar in the
 hub, whose ``sg13g2_sdfrbpq_1`` drives 0.121 pF before any repair; the
 repair after the tree and at global route takes it back, and global route
 ends 0.038 ns better than release 1.2's.
+
+Detailed routing without the SRAM hold margin
+---------------------------------------------
+
+Run 61 was routed with the flow constraints of release 1.2 (``5_1_grt.sdc``
+of this run), while its repair after routing already had the second hold
+call and the SRAM input report of commit 13935e4, which the route step
+sources only at its end. One round of repair::
+
+    [INFO FLW-0081] eco_before: setup 0.019 ns, hold 0.017 ns, 17 slew and 14 capacitance violators
+    [INFO FLW-0081] eco_after_0: setup 0.223 ns, hold 0.027 ns, 14 slew and 14 capacitance violators
+    [INFO FLW-0123] summary: 10 SRAMs, 1414 inputs (888 tied), worst hold 0.027 ns at
+        u_core.g_lane[5].u_lane.u_bank.u_sram/B_DIN[31], ... 1 under 0.050 ns
+
+So the second hold call alone left one SRAM write data pin short, as the
+cause found for it predicts (specification, section SRAM models by corner).
+``signoff run --only equiv,rtl,structure,lvs,crossings,gatesim,slack,power``
+on this database passed every item: setup +0.223 ns, hold +0.027 ns,
+power 72.09 mW. The spare cells went through equivalence, the RTL check
+and LVS by name without any entry in the sign-off configuration.

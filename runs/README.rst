@@ -592,3 +592,13 @@ Records
   bank rows brought global route from -0.64 to -0.23 ns, and run 60 signed
   off release 1.2 at +0.176 ns setup and 70.69 mW with the routing tool row
   open, with the before-and-after table against release 1.1.
+- `Run 61 <061-release-1.3-spares.rst>`_: 26 spare clusters and three
+  revision cells through placement, with the clusters marked on the placed
+  picture, the spare count and report (farthest register 169.3 um from a
+  spare flip-flop of its clock), and a routed check without the SRAM hold
+  margin (one SRAM write data pin at +0.027 ns).
+- `Run 62 <062-release-1.3.rst>`_: release 1.3, commit 1b12813. A clean
+  checkout through ``make signoff`` ends with ``SIGNOFF OPEN`` on the
+  routing tool row alone: setup +0.110 ns, hold +0.069 ns, SRAM inputs at
+  least +0.069 ns, 72.15 mW, die 5,199,320 um2, with the base-layer
+  checksums and the before-and-after table against release 1.2.

@@ -4,16 +4,16 @@ jinhua_corr,bench_missed_updates,0
 jinhua_corr,bench_tap_to_write_cycles,5
 jinhua_corr,bench_workload_from_ns,80082
 jinhua_corr,bench_workload_to_ns,480030
-jinhua_corr,cell_area_um2,531842
-jinhua_corr,core_area_um2,2.26946e+06
-jinhua_corr,die_area_um2,5.18413e+06
+jinhua_corr,cell_area_um2,544151
+jinhua_corr,core_area_um2,2.27974e+06
+jinhua_corr,die_area_um2,5.19932e+06
 jinhua_corr,excepted_endpoints,284
 jinhua_corr,exceptions,14
-jinhua_corr,hold_slack_ns,0.020632
+jinhua_corr,hold_slack_ns,0.069484
 jinhua_corr,max_delays_ns,7
 jinhua_corr,period_ns,7.352
-jinhua_corr,power_mw,70.6914
-jinhua_corr,setup_slack_ns,0.17559
-jinhua_corr,synth_cells,22785
-jinhua_corr,timed_endpoints,20395
-jinhua_corr,wire_length_um,1.78566e+06
+jinhua_corr,power_mw,72.1532
+jinhua_corr,setup_slack_ns,0.110226
+jinhua_corr,synth_cells,22757
+jinhua_corr,timed_endpoints,20601
+jinhua_corr,wire_length_um,1.83568e+06
