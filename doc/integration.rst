@@ -367,7 +367,7 @@ None of these fails a check. The chip is not signed off. The sign-off run
 of run 62 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
 signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
 and the project's own floorplan check stands in for it. The release run of
-run 62 ended with @RELEASE@ on the same item, because a release run
+run 62 ended with ``SIGNOFF FAIL`` (29 passed) on the same item, because a release run
 admits no open item.
 
 .. list-table:: Known weaknesses, run 62 (commit 1b12813)

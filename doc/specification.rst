@@ -997,7 +997,9 @@ clusters are dont_touch, since each drives 13 or 14 pins, over the Liberty
 fanout limit of 8, and a repair that split one would move tied pins to new
 tie cells. ``global_connect`` passes over dont_touch cells, so the supply
 step clears the flag, connects VDD and VSS, and sets it again. The spare
-cells then draw from the rails like every other cell.
+cells then draw from the rails like every other cell. Scan
+stitching takes the 52 spare flip-flops like any other scan flip-flop, and
+the two chains hold 1,907 flip-flops each (run 62).
 
 ``make spare-count`` checks by name, after the floorplan step and on the
 final database, that every cell of every cluster and revision cell is

@@ -22,8 +22,11 @@ Verdicts as they stand:
 - ``make base-checksums`` (part of ``make signoff``): ten base layers
   summed in 147 s, written to ``062-base-layers.txt``.
 - ``make views``: 13 views, with ``doc/readout_timing.rst``.
-- ``signoff run signoff/jinhua_corr.toml --release -j 6``: see the end of
-  this record.
+- ``signoff run signoff/jinhua_corr.toml --release -j 6 --out
+  build/signoff/release``: ``SIGNOFF FAIL``, 29 checks passed, failed on
+  the routing item alone, since a release run admits no pending row, as in
+  releases 1.0 to 1.2. Its ``record`` item compared 20 of 20 figures with
+  ``runs/signoff.csv`` as ``make signoff`` recorded it.
 
 Hold at the SRAM inputs
 -----------------------

@@ -23,8 +23,8 @@ the floorplan and its sizes.
 
 Release 1.3 is release 1.2 made ready for a change of the metal layers
 alone, with the same function, testbench, floorplan and targets. It adds 26
-clusters of 16 spare kit cells across the core, each flip-flop within 200 um
-of every register of its clock, and a revision number in status bits 7:5
+clusters of 16 spare kit cells across the core, with every register within
+200 um of a spare flip-flop of its clock, and a revision number in status bits 7:5
 that metal alone can change (specification, section Spare cells and
 revision number). The SRAM inputs get their own hold margin in the flow's
 constraints. A checksum of each base layer of the finished GDS is recorded
@@ -67,7 +67,8 @@ of the current release are in [runs/signoff.csv](runs/signoff.csv).
 From a clean checkout of commit 1b12813, `make signoff` ends with
 `SIGNOFF OPEN` (28 checks passed, the routing tool row open) and every own
 check passes; the release run, which admits no open item, ends with
-`@RELEASE@`. Run 62's [record](runs/062-release-1.3.rst) gives the
+`SIGNOFF FAIL` on that row alone (29 passed, the record of
+`runs/signoff.csv` 20 of 20). `make views` wrote 13 hand-off views. Run 62's [record](runs/062-release-1.3.rst) gives the
 before-and-after table against release 1.2, and run 61's
 [record](runs/061-release-1.3-spares.rst) the placement with the clusters
 marked, before detailed routing.
@@ -111,5 +112,7 @@ folders, and the [own checks](doc/checks.rst) describe each check.
 | `/usr/bin/python3 -m pytest tests` | the model's tests and the exhaustive test of the lane totals' prefix adder |
 
 `.ci/run` installs `python3-pytest` and `python3-numpy`, sets
-`PYTHON=/usr/bin/python3` and runs `make ci`. `build/` holds every result
+`PYTHON=/usr/bin/python3` and runs `make ci`. On a clean clone of d6610d5
+with an empty HOME it passed in 9 min 2 s, with `CI_FUNCTION_JOBS=4
+CI_FLOW_CORES=2` beside the release run. `build/` holds every result
 and is rebuilt by make from the committed files.
