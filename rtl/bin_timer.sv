@@ -1,7 +1,7 @@
 module bin_timer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        gate_level,
+  input  logic        gate_active,
   input  logic        frame_busy,
   output logic        bin_last,
   output logic        lead_start,
@@ -52,7 +52,7 @@ module bin_timer (
       first_bin <= 1'b0;
       draining <= 1'b0;
     end else if (bin_last) begin
-      gate_seen <= gate_level;
+      gate_seen <= gate_active;
       integrating <= begin_integration || (integrating && gate_seen);
       first_bin <= begin_integration;
       draining <= integrating && !gate_seen;

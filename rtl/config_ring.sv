@@ -14,7 +14,10 @@ module config_ring (
   input  logic [15:0] bin_number,
   output logic [15:0] channel_en,
   output logic        snap_en,
-  output logic        core_reset_req
+  output logic        core_reset_req,
+  output logic        word_gate_low,
+  output logic        shadow_load,
+  output logic        core_load
 );
 
   logic [31:0] ring_word;
@@ -56,10 +59,10 @@ module config_ring (
   assign core_in_reset_seen = !core_ready_sync || (update_pending && shadow_core_reset);
   assign status_word = {status_copy[26:3], revision, status_copy[2:0], refuse, core_in_reset_seen};
 
-  // revision number, status bits 7:5: 0 in the base layers, changed by metal alone
-  revision_cell u_revision0 (.value(revision[0]));
-  revision_cell u_revision1 (.value(revision[1]));
-  revision_cell u_revision2 (.value(revision[2]));
+  // revision number, status bits 7:5, changed by metal alone
+  revision_cell #(.VALUE(1'b1)) u_revision0 (.value(revision[0]));
+  revision_cell #(.VALUE(1'b0)) u_revision1 (.value(revision[1]));
+  revision_cell #(.VALUE(1'b0)) u_revision2 (.value(revision[2]));
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
@@ -72,8 +75,13 @@ module config_ring (
   end
 
   assign ring_dout = ring_word[0];
+  assign word_gate_low = ring_word[18];
 
   // ring shadow registers
+  // gate_low's shadow and core copies are spare cells in corr_core, loaded by these enables
+  assign shadow_load = ring_load && !refuse;
+  assign core_load = update_arrived && !shadow_core_reset;
+
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       shadow_channel_en <= 16'hffff;

@@ -32,6 +32,19 @@ module corr_core #(
   logic                         snap_en;
   logic [15:0][3:0]             bin_count;
   logic                         gate_level;
+  logic                         gate_active;
+  logic                         word_gate_low;
+  logic                         shadow_load;
+  logic                         core_load;
+  logic                         gate_low_shadow;
+  logic                         gate_low_shadow_next;
+  logic                         gate_low;
+  logic                         gate_low_next;
+  logic                         configured;
+  logic                         configured_next;
+  logic                         configured_tie_hi;
+  logic                         gate_differs;
+  logic                         gate_blocked;
   logic [7:0][15:0][3:0]        taps;
 
   logic                         bin_last;
@@ -124,7 +137,10 @@ module corr_core #(
     .bin_number(bin_number[15:0]),
     .channel_en,
     .snap_en,
-    .core_reset_req
+    .core_reset_req,
+    .word_gate_low,
+    .shadow_load,
+    .core_load
   );
 
   // bins and integration
@@ -151,7 +167,7 @@ module corr_core #(
   bin_timer u_timer (
     .clk,
     .rst_n(rst_core_n),
-    .gate_level,
+    .gate_active,
     .frame_busy,
     .bin_last,
     .lead_start,
@@ -307,10 +323,51 @@ module corr_core #(
   // readout strip, either side of the readout clock stage
   spare_cluster u_spare_ro0 (.clk, .rst_n(rst_core_n));
   spare_cluster u_spare_ro1 (.clk, .rst_n(rst_core_n));
-  // beside the ring: the core copy of the configuration (reset by RST_N alone) and the ring
-  spare_cluster u_spare_cfg0 (.clk, .rst_n(rst_cfg_n));
-  spare_cluster u_spare_cfg1 (.clk, .rst_n(rst_cfg_n));
-  spare_cluster u_spare_ring (.clk(ring_clk_mux), .rst_n(rst_ring_n));
+  // beside the ring: the core copy of the configuration (reset by RST_N alone) and the ring.
+  // revision 1 builds gate_low and configured from their cells, and the bin timer sees
+  // configured and (GATE xor gate_low). both load enables exist in the base layers only
+  // active low, so each hold mux selects its register's own Q while the enable is high
+  spare_cluster #(.USE_DFF0(1'b1), .USE_DFF1(1'b1), .USE_MUX0(1'b1), .USE_MUX1(1'b1)) u_spare_cfg0 (
+    .clk,
+    .rst_n(rst_cfg_n),
+    .mux0_a0(gate_low_shadow),
+    .mux0_a1(gate_low),
+    .mux0_s(!core_load),
+    .mux0_x(gate_low_next),
+    .dff0_d(gate_low_next),
+    .dff0_q(gate_low),
+    .mux1_a0(configured_tie_hi),
+    .mux1_a1(configured),
+    .mux1_s(!core_load),
+    .mux1_x(configured_next),
+    .dff1_d(configured_next),
+    .dff1_q(configured),
+    .tie_hi(configured_tie_hi)
+  );
+
+  spare_cluster #(.USE_XOR(1'b1), .USE_NAND0(1'b1), .USE_INV0(1'b1)) u_spare_cfg1 (
+    .clk,
+    .rst_n(rst_cfg_n),
+    .xor_a(gate_level),
+    .xor_b(gate_low),
+    .xor_x(gate_differs),
+    .nand0_a(gate_differs),
+    .nand0_b(configured),
+    .nand0_y(gate_blocked),
+    .inv0_a(gate_blocked),
+    .inv0_y(gate_active)
+  );
+
+  spare_cluster #(.USE_DFF0(1'b1), .USE_MUX0(1'b1)) u_spare_ring (
+    .clk(ring_clk_mux),
+    .rst_n(rst_ring_n),
+    .mux0_a0(word_gate_low),
+    .mux0_a1(gate_low_shadow),
+    .mux0_s(!shadow_load),
+    .mux0_x(gate_low_shadow_next),
+    .dff0_d(gate_low_shadow_next),
+    .dff0_q(gate_low_shadow)
+  );
 
   // scan outputs
   // the flow stitches each chain's last flop to the gate's A pin; holding the
