@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--top", default="jinhua_corr")
+parser.add_argument("--expect", help="a table written by this script, which every base layer must equal")
 parser.add_argument("--layers", default=os.path.join(os.environ.get("PDK_ROOT", ""),
                                                      "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
 arguments = parser.parse_args()
@@ -21,7 +22,7 @@ def fail(message):
     sys.exit(1)
 
 
-for path in (arguments.gds, arguments.layers):
+for path in (arguments.gds, arguments.layers) + ((arguments.expect,) if arguments.expect else ()):
     if not os.path.isfile(path):
         fail(f"{path} not found")
 
@@ -120,4 +121,36 @@ with open(arguments.out, "w") as table:
     table.write("\nnot summed (Metal1 and above, markers, other process options):\n")
     table.write(" ".join(f"{name} {number}/{datatype}" for (number, datatype), name in sorted(skipped)) + "\n")
     table.write(f"\nrun time {elapsed:.0f} s\n")
-print(f"PASS base-checksums: {len(rows)} base layers of {arguments.gds} in {elapsed:.0f} s, written to {arguments.out}")
+
+if not arguments.expect:
+    print(f"PASS base-checksums: {len(rows)} base layers of {arguments.gds} in {elapsed:.0f} s, written to {arguments.out}")
+    sys.exit(0)
+
+# comparison with an earlier table
+expected = {}
+with open(arguments.expect) as table:
+    lines = table.read().split("\n")
+header = [index for index, line in enumerate(lines) if line.split()[:5] == ["layer", "gds", "polygons", "texts", "sha256"]]
+if len(header) != 1:
+    fail(f"{arguments.expect}: no single table header")
+for line in lines[header[0] + 1:]:
+    if not line.strip():
+        break
+    fields = line.split()
+    if len(fields) != 5:
+        fail(f"{arguments.expect}: cannot read the row '{line}'")
+    expected[fields[0]] = tuple(fields[1:])
+if not expected:
+    fail(f"{arguments.expect}: no rows")
+found = {name: (key, str(polygons), str(texts), digest) for name, key, polygons, texts, digest in rows}
+differ = []
+for name in sorted(set(expected) | set(found)):
+    if expected.get(name) != found.get(name):
+        differ.append(name)
+        print(f"DIFFER {name}: expected {' '.join(expected.get(name, ('absent',)))}, found {' '.join(found.get(name, ('absent',)))}")
+with open(arguments.out, "a") as table:
+    table.write(f"\ncompared with {arguments.expect}: {len(expected) - len(differ)} of {len(expected)} layers equal"
+                f"{', differ: ' + ' '.join(differ) if differ else ''}\n")
+if differ:
+    fail(f"{len(differ)} base layers of {arguments.gds} differ from {arguments.expect}")
+print(f"PASS base-checksums: {len(rows)} base layers of {arguments.gds} equal {arguments.expect} ({elapsed:.0f} s)")

@@ -1,13 +1,17 @@
 include = "signoff/jinhua_corr.limits.toml"
 design = "design.json"
 
-# another build's results with -D results=FOLDER
+# release 1.4 is release 1.3's routed database with a change of metal layers (the
+# flow variant eco), judged against a fresh synthesis of release 1.4's RTL. another
+# build with -D results=FOLDER, -D synthesis=FOLDER and -D base=FOLDER
 [vars]
-results = "build/flow/results/ihp-sg13g2/jinhua_corr/base"
+results = "build/flow/results/ihp-sg13g2/jinhua_corr/eco"
+synthesis = "build/flow/results/ihp-sg13g2/jinhua_corr/base"
+base = "build/base-1.3/source/build/flow/results/ihp-sg13g2/jinhua_corr/base"
 final_odb = "6_final.odb"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb = "$results/$final_odb"
 gds = "$results/jinhua_corr.gds"
 
@@ -78,8 +82,8 @@ reason = "the ring's update toggle enters the core domain through a two-flop syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring.shadow_channel_en", "u_core.u_ring.shadow_snap_en"]
-reason = "the configuration shadow registers hold still from the toggle until the core acknowledges, and the core copies them only when the synchronized toggle changes"
+from = ["u_core.u_ring.shadow_channel_en", "u_core.u_ring.shadow_snap_en", "u_core.u_spare_ring.u_dff0"]
+reason = "the configuration shadow registers (u_spare_ring.u_dff0 is gate_low's shadow) hold still from the toggle until the core acknowledges, and the core copies them only when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
@@ -105,3 +109,9 @@ reason = "the status word holds still from the request toggle until the ring ack
 scheme = "synchroniser"
 from = ["u_core.u_reset_core.stage2"]
 reason = "the core datapath reset, which the ring shows as core_in_reset and uses to refuse updates, enters the ring domain through a two-flop synchronizer"
+
+# release 1.4 changes metal and via layers alone, on release 1.3's routed database
+# rebuilt from its commit (make base)
+[frozen]
+start = "$base/6_final.odb"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
