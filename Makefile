@@ -32,7 +32,7 @@ LAYER = $(word 2,$(shell $(ORFS) print-$(1) 2>/dev/null | grep '^$(1):'))
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci synth floorplan-size floorplan place cts route fresh-final base eco-connect eco-equiv eco-paths final gds ci-place check-floorplan place-report \
+.PHONY: ci synth floorplan-size floorplan place cts route fresh-final base eco-connect eco-equiv eco-paths eco-report final gds ci-place check-floorplan place-report \
 	own-checks scan-sim xcheck pads-check spare-count spare-report base-checksums bonding bench-cycles gate-duty power-groups gate-report pad-cell-drc signoff top-layer-listing views picture \
 	route-demand
 
@@ -230,7 +230,14 @@ signoff: gds synth
 	signoff run signoff/jinhua_corr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory top-layer-listing || status=1; \
-		$(MAKE) --no-print-directory base-checksums || status=1; exit $$status
+		$(MAKE) --no-print-directory base-checksums || status=1; \
+		$(MAKE) --no-print-directory eco-report || status=1; exit $$status
+
+# the moved pins, the spares used and left, the frozen figures and the base layers of release 1.4
+ECO_REPORT ?= $(CHECKS)/eco_report.txt
+eco-report:
+	@$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/6_0_eco_changes.txt --signoff $(SIGNOFF_OUT)/report.json \
+		--base-layers $(CHECKS)/base_layers.txt --out $(ECO_REPORT)
 
 # the routing item top_layer against the signal pads' bond pads, from the whole run's report
 top-layer-listing: bonding
