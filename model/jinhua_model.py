@@ -32,6 +32,8 @@ FRAME_MARK = 0xA5
 SNAPSHOT_HEADER_BYTES = 4
 FRAME_HEADER_BYTES = 10
 
+REVISION = 1
+
 
 def update_index(slot):
     if slot < IDLE_PERIOD * IDLE_SLOTS and slot % IDLE_PERIOD == IDLE_PERIOD - 1:
@@ -169,6 +171,16 @@ def snapshot_bytes(sequence, bin_number, sums):
     return snapshot_header(sequence, bin_number) + np.ascontiguousarray(sums.T >> 24).astype("u1").tobytes()
 
 
+def config_word(channel_enable=0xFFFF, snapshot_enable=True, core_reset=False, gate_low=False):
+    return (channel_enable & 0xFFFF) | int(snapshot_enable) << 16 | int(core_reset) << 17 | int(gate_low) << 18
+
+
+def status_word(core_in_reset, refused, integrating, frame_busy, gate, applied, bin_number):
+    # bit 4 is the synchronized GATE pin, never inverted by gate_low
+    word = int(core_in_reset) | int(refused) << 1 | int(integrating) << 2 | int(frame_busy) << 3 | int(gate) << 4
+    return word | REVISION << 5 | (applied & 0xFF) << 8 | (bin_number & 0xFFFF) << 16
+
+
 @dataclass
 class Frame:
     start_bin: int
@@ -193,10 +205,8 @@ class Snapshot:
 
 
 class Correlator:
-    def __init__(self, cross_lags=8, channel_enable=0xFFFF, snapshot_enable=True):
+    def __init__(self, cross_lags=8):
         self.schedule = Schedule(cross_lags)
-        self.channel_enable = channel_enable
-        self.snapshot_enable = snapshot_enable
         self.snapshot_record_bytes = SNAPSHOT_HEADER_BYTES + LANES * self.schedule.updates
         self.frame_record_bytes = FRAME_HEADER_BYTES + 4 * LANES * self.schedule.updates
 
@@ -205,10 +215,31 @@ class Correlator:
         self.sums = np.full((LANES, self.schedule.updates), SUM_MASK, dtype=np.int64)
 
         self._build_operand_index()
+        self.chip_reset()
+
+    def chip_reset(self):
+        """RST_N: the configuration takes its reset values and GATE is ignored until a word is applied."""
+        self.channel_enable = 0xFFFF
+        self.snapshot_enable = True
+        self.gate_low = False
+        self.configured = False
         self.reset()
 
+    def configure(self, word):
+        """A configuration word applied by the core between two boundaries."""
+        if word >> 17 & 1:
+            self.reset()
+            return
+        self.channel_enable = word & 0xFFFF
+        self.snapshot_enable = bool(word >> 16 & 1)
+        self.gate_low = bool(word >> 18 & 1)
+        self.configured = True
+
+    def gate_input(self, gate):
+        return self.configured and bool(gate) != self.gate_low
+
     def reset(self):
-        """Core reset: datapath state only, the SRAMs keep their words."""
+        """Core reset: datapath state only. The configuration and the SRAMs' words are kept."""
         self.bin_number = 0
         self.taps = np.zeros((CHANNELS, TAPS), dtype=np.int64)
         self.open_bins = np.zeros((CHANNELS, STAGES + 1), dtype=np.int64)
@@ -264,8 +295,9 @@ class Correlator:
     def close_bin(self, pulses, gate, frame_busy=None):
         """One bin boundary: close fine bin bin_number, then run the issue bin that follows.
 
-        gate is the level sampled at this boundary. It decides whether the bin that the boundary begins
-        is a data bin, so the issue decision here uses the sample of the boundary before.
+        gate is the pin level sampled at this boundary. Taken through gate_input, it decides whether the
+        bin that the boundary begins is a data bin, so the issue decision here uses the sample of the
+        boundary before.
         """
         counts = fine_counts(pulses, self.channel_enable)
         cycle = self.boundary_cycle()
@@ -294,7 +326,7 @@ class Correlator:
         if frame_busy is None:
             frame_busy = self.frame_pending(cycle)
         data_bin = self.gate_seen
-        self.gate_seen = bool(gate)
+        self.gate_seen = self.gate_input(gate)
         issue = False
         clear = False
         if self.integrating:

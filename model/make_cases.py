@@ -8,6 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import jinhua_model as model
 
 BINS = 320
+LOAD_BIN = 1
 START_BIN = 39
 ISSUE_BINS = 200
 CROSS_LAGS = 8
@@ -53,8 +54,12 @@ def gate_levels():
 
 
 def simulate(pulses, gates):
+    # GATE counts only once the core has applied a configuration word, here one with the reset values
     correlator = model.Correlator(CROSS_LAGS)
-    correlator.run(pulses, gates)
+    for n in range(BINS):
+        if n == LOAD_BIN:
+            correlator.configure(model.config_word())
+        correlator.close_bin(pulses[n], gates[n])
     if len(correlator.frames) != 1:
         raise SystemExit(f"expected one frame, the model sent {len(correlator.frames)}")
     frame = correlator.frames[0]
@@ -104,6 +109,7 @@ def write_cases(output):
     parameters = {
         "CASE_BINS": BINS,
         "CASE_CROSS_LAGS": CROSS_LAGS,
+        "CASE_LOAD_BIN": LOAD_BIN,
         "CASE_PULSE_LIMIT": PULSE_LIMIT,
         "CASE_START_BIN": frame.start_bin,
         "CASE_ISSUE_BINS": frame.issue_bins,

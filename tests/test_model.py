@@ -1,4 +1,5 @@
 import math
+import re
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -23,6 +24,13 @@ def pulse_sequence(bins, seed):
         pulses[start:start + rng.integers(1, 6), channel] = rng.integers(16, 41)
     pulses[rng.random((bins, CHANNELS)) < 0.05] = 0
     return pulses
+
+
+def configured(cross_lags=8, **fields):
+    # from revision 1 on, GATE counts only once a configuration word has been applied after RST_N
+    correlator = Correlator(cross_lags)
+    correlator.configure(model.config_word(**fields))
+    return correlator
 
 
 def gate_window(bins, start, issue_bins):
@@ -230,13 +238,13 @@ def test_product_bound():
     assert model.COARSE_MAX ** 2 < 1 << 24
 
     bins = 700
-    correlator = Correlator()
+    correlator = configured()
     correlator.run(np.full((bins, CHANNELS), 40), gate_window(bins, 1, bins - 2))
     assert correlator.largest_product == (128 * 15) ** 2
 
 
 def test_carry_tracking_gap():
-    correlator = Correlator()
+    correlator = configured()
     bytes_per_bin = BIN_CYCLES // model.CYCLES_PER_BYTE
     assert bytes_per_bin == 136
     assert correlator.snapshot_record_bytes == 1988
@@ -255,7 +263,7 @@ def test_carry_tracking_gap():
 def test_direct_correlation_all_lags():
     bins = 1600
     pulses = pulse_sequence(bins, 1)
-    correlator = Correlator(8)
+    correlator = configured(8)
     correlator.run(pulses, gate_window(bins, 30, 1560))
 
     assert len(correlator.frames) == 1
@@ -269,7 +277,7 @@ def test_direct_correlation_all_lags():
 def test_direct_correlation_cross_lags(cross_lags):
     bins = 300
     pulses = pulse_sequence(bins, cross_lags)
-    correlator = Correlator(cross_lags)
+    correlator = configured(cross_lags)
     correlator.run(pulses, gate_window(bins, 3, 280))
 
     start, issue_bins, sums = parse_frame(correlator.frames[0].data, correlator.schedule)
@@ -281,7 +289,7 @@ def test_channel_enable():
     bins = 300
     enable = 0xFFFF & ~(1 << 3) & ~(1 << 12)
     pulses = pulse_sequence(bins, 11)
-    correlator = Correlator(8, channel_enable=enable)
+    correlator = configured(8, channel_enable=enable)
     correlator.run(pulses, gate_window(bins, 20, 260))
 
     _, _, sums = parse_frame(correlator.frames[0].data, correlator.schedule)
@@ -316,8 +324,8 @@ def test_sum_wraps_at_32_bits():
     bins = 60
     pulses = pulse_sequence(bins, 7)
     gates = gate_window(bins, 5, 50)
-    plain = Correlator()
-    offset = Correlator()
+    plain = configured()
+    offset = configured()
     for n in range(bins):
         plain.close_bin(pulses[n], gates[n])
         offset.close_bin(pulses[n], gates[n])
@@ -333,7 +341,7 @@ def test_history_reset_example():
     # channel 0 closes stage-1 bins of 20 counts before and after a core reset
     pulses = np.zeros((100, CHANNELS), dtype=np.int64)
     pulses[:, 0] = 10
-    correlator = Correlator()
+    correlator = configured()
     correlator.run(pulses, [False] * 100)
     correlator.reset()
     correlator.run(pulses[:11], gate_window(11, 1, 9))
@@ -348,7 +356,7 @@ def test_history_reset_example():
 def test_history_from_before_reset_never_read():
     bins = 1560
     rng = np.random.default_rng(12)
-    correlator = Correlator()
+    correlator = configured()
     correlator.history[:] = rng.integers(0, 1 << 48, size=correlator.history.shape)
 
     # every stage reaches lag 11 in each run, the second one over the words of the first
@@ -368,7 +376,7 @@ def test_gate_data_bins():
     bins = 40
     samples = [10 <= n + 1 < 20 for n in range(bins)]
     pulses = pulse_sequence(bins, 21)
-    correlator = Correlator(snapshot_enable=False)
+    correlator = configured(snapshot_enable=False)
     issued = [n + 1 for n in range(bins) if correlator.close_bin(pulses[n], samples[n])]
 
     assert issued == list(range(11, 21))
@@ -383,7 +391,7 @@ def test_gate_one_bin():
     bins = 30
     samples = [n + 1 == 10 for n in range(bins)]
     pulses = pulse_sequence(bins, 22)
-    correlator = Correlator()
+    correlator = configured()
     issued = [n + 1 for n in range(bins) if correlator.close_bin(pulses[n], samples[n])]
 
     assert issued == [11]
@@ -399,7 +407,7 @@ def test_gate_held_off_start():
     bins = 400
     pulses = pulse_sequence(bins, 3)
     samples = [10 <= n + 1 < 60 or 62 <= n + 1 <= 350 for n in range(bins)]
-    correlator = Correlator()
+    correlator = configured()
     correlator.run(pulses, samples)
 
     first, second = correlator.frames
@@ -412,7 +420,7 @@ def test_gate_held_off_start():
 
     # seen high only at the boundary that starts the first free bin
     samples = [10 <= n + 1 < 60 or n + 1 == held for n in range(bins)]
-    correlator = Correlator()
+    correlator = configured()
     correlator.run(pulses, samples)
     assert [(frame.start_bin, frame.issue_bins) for frame in correlator.frames] == [(10, 50), (held, 1)]
     _, _, sums = parse_frame(correlator.frames[1].data, correlator.schedule)
@@ -420,7 +428,7 @@ def test_gate_held_off_start():
 
 
 def test_core_reset():
-    correlator = Correlator()
+    correlator = configured()
     before = pulse_sequence(300, 8)
     correlator.run(before, gate_window(300, 10, 280))
     correlator.reset()
@@ -433,6 +441,107 @@ def test_core_reset():
     start, issue_bins, sums = parse_frame(correlator.frames[0].data, correlator.schedule)
     assert (start, issue_bins) == (4, 200)
     assert sums == direct_sums(after, 4, 200, 8)
+
+
+# GATE rule of revision 1
+
+def test_gate_ignored_without_configuration():
+    bins = 300
+    pulses = pulse_sequence(bins, 41)
+    samples = [n % 7 < 4 or 100 <= n < 160 for n in range(bins)]
+    correlator = Correlator()
+    issued = [n for n in range(bins) if correlator.close_bin(pulses[n], samples[n])]
+
+    assert not issued
+    assert not correlator.frames and not correlator.snapshots
+    assert correlator.closes[7] == 2
+    assert not correlator.configured
+
+
+def test_gate_before_and_after_first_load():
+    # GATE high from RST_N on, and a word applied during bin 6
+    bins = 60
+    pulses = pulse_sequence(bins, 42)
+    samples = [n < 40 for n in range(bins)]
+    correlator = Correlator()
+    issued = []
+    for n in range(bins):
+        if n == 6:
+            correlator.configure(model.config_word())
+        if correlator.close_bin(pulses[n], samples[n]):
+            issued.append(n + 1)
+
+    assert issued == list(range(8, 42))
+    (frame,) = correlator.frames
+    assert (frame.start_bin, frame.issue_bins) == (7, 34)
+    _, _, sums = parse_frame(frame.data, correlator.schedule)
+    assert sums == direct_sums(pulses, 7, 34, 8)
+
+
+def test_active_low_gate():
+    # the pin is high at rest and low over the boundaries that begin bins 20 to 29
+    bins = 60
+    pulses = pulse_sequence(bins, 43)
+    pin = [not 20 <= n + 1 < 30 for n in range(bins)]
+    correlator = Correlator()
+    correlator.run(pulses[:5], pin[:5])
+    assert not correlator.frames
+    correlator.configure(model.config_word(gate_low=True))
+    correlator.run(pulses[5:], pin[5:])
+
+    (frame,) = correlator.frames
+    assert (frame.start_bin, frame.issue_bins) == (20, 10)
+    _, _, sums = parse_frame(frame.data, correlator.schedule)
+    assert sums == direct_sums(pulses, 20, 10, 8)
+
+
+def test_core_reset_keeps_configuration():
+    correlator = configured(gate_low=True)
+    pulses = pulse_sequence(80, 44)
+    correlator.run(pulses[:30], [not 10 <= n + 1 for n in range(30)])
+    assert correlator.integrating
+
+    # the reset word's other fields are not applied, and the pin stays low through the reset
+    correlator.configure(model.config_word(0x0000, False, core_reset=True, gate_low=False))
+    assert correlator.configured and correlator.gate_low
+    assert correlator.channel_enable == 0xFFFF and correlator.snapshot_enable
+    after = pulses[30:]
+    correlator.run(after, [n + 1 >= 40 for n in range(len(after))])
+
+    (frame,) = correlator.frames
+    assert (frame.start_bin, frame.issue_bins) == (1, 39)
+    _, _, sums = parse_frame(frame.data, correlator.schedule)
+    assert sums == direct_sums(after, 1, 39, 8)
+
+
+def test_core_reset_word_first():
+    bins = 40
+    pulses = pulse_sequence(bins, 45)
+    correlator = Correlator()
+    correlator.configure(model.config_word(core_reset=True, gate_low=True))
+    correlator.run(pulses[:20], [True] * 20)
+    assert not correlator.configured and not correlator.frames and not correlator.integrating
+
+    correlator.configure(model.config_word())
+    correlator.run(pulses[20:], [True] * 10 + [False] * 10)
+    (frame,) = correlator.frames
+    assert (frame.start_bin, frame.issue_bins) == (21, 10)
+
+
+def test_chip_reset_clears_configuration():
+    correlator = configured(channel_enable=0x00FF, snapshot_enable=False, gate_low=True)
+    correlator.chip_reset()
+    assert not correlator.configured and not correlator.gate_low
+    assert correlator.channel_enable == 0xFFFF and correlator.snapshot_enable
+
+
+def test_status_word():
+    assert model.REVISION == 1
+    word = model.status_word(False, False, True, False, True, 0x1FE, 0x12345)
+    assert word == 0x2345FE34
+    assert word >> 5 & 7 == 1
+    assert model.status_word(True, True, False, False, False, 0, 0) == 0x00000023
+    assert model.config_word(0xFFFF, True, False, True) == 0x0005FFFF
 
 
 # readout stream
@@ -473,7 +582,7 @@ def test_snapshot_format(cross_lags):
 def test_snapshot_records():
     bins = 400
     gates = np.logical_or(gate_window(bins, 20, 100), gate_window(bins, 200, 1))
-    correlator = Correlator()
+    correlator = configured()
     correlator.run(np.zeros((bins, CHANNELS), dtype=np.int64), gates)
 
     period = 2 * 1988
@@ -485,7 +594,7 @@ def test_snapshot_records():
     assert [(f.start_bin, f.issue_bins) for f in correlator.frames] == [(20, 100), (200, 1)]
     assert correlator.frames[0].start_cycle == 22 * BIN_CYCLES + count * period
 
-    quiet = Correlator(snapshot_enable=False)
+    quiet = configured(snapshot_enable=False)
     quiet.run(np.zeros((bins, CHANNELS), dtype=np.int64), gates)
     assert not quiet.snapshots
     assert quiet.frames[0].start_cycle == 121 * BIN_CYCLES + model.DRAIN_CYCLES
@@ -495,7 +604,7 @@ def test_snapshot_records():
 def test_snapshots_wait_for_the_first_bin(cross_lags):
     bins = 400
     gates = np.logical_or(gate_window(bins, 10, 120), gate_window(bins, 131, 200))
-    correlator = Correlator(cross_lags)
+    correlator = configured(cross_lags)
     correlator.run(pulse_sequence(bins, 31), gates)
     period = model.CYCLES_PER_BYTE * correlator.snapshot_record_bytes
 
@@ -534,8 +643,13 @@ def test_case_files_decode():
     pulses = [[int(line[2 * (15 - c):2 * (16 - c)], 16) for c in range(CHANNELS)]
               for line in read_hex("sustained_pulses.hex")]
     gates = [line == "1" for line in read_hex("sustained_gate.hex")]
+    parameters = dict(re.findall(r"localparam int (\w+) = (\d+);", (CASES / "sustained_params.svh").read_text()))
+    load_bin = int(parameters["CASE_LOAD_BIN"])
+    assert load_bin < gates.index(True)
     correlator = Correlator(8)
-    correlator.run(pulses, gates)
+    correlator.run(pulses[:load_bin], gates[:load_bin])
+    correlator.configure(model.config_word())
+    correlator.run(pulses[load_bin:], gates[load_bin:])
 
     frame = bytes(int(line, 16) for line in read_hex("sustained_frame.hex"))
     assert correlator.frames[0].data == frame
