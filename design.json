@@ -36,7 +36,8 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=resets", "+test=ring", "+test=readout", "+test=gate", "+test=saturation", "+test=test_mode",
-                 "+test=history_reset", "+test=gate_bins", "+test=snapshot_clear", "+test=status_copy"]
+                 "+test=history_reset", "+test=gate_bins", "+test=snapshot_clear", "+test=status_copy",
+                 "+test=gate_ignored"]
   },
   "spec": "doc/specification.rst",
   "model": "model/jinhua_model.py",
