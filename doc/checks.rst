@@ -7,8 +7,14 @@ it does not measure are checked by the project's own scripts, which
 ``check-floorplan``, ``spare-count``, ``spare-report``, ``xcheck``,
 ``bench-cycles`` and ``scan-sim``.
 ``make signoff`` runs them after the whole sign-off run, and then
-``top-layer-listing``. The chip is one level, so flat timing across a
-hierarchy does not apply.
+``top-layer-listing`` and ``base-checksums``. The chip is one level, so
+flat timing across a hierarchy does not apply.
+
+Release 1.4 is a change of the metal layers on the rebuilt routed database
+of release 1.3. The checks that read the routed chip (``FINAL_ODB``) take
+the database of the ECO stage, and those that read the start of the
+floorplan or the placement take the rebuilt release 1.3 database in
+``build/base-1.3``, since the change places nothing.
 
 Each check prints a line that begins with PASS or FAIL for every item that
 it checks. It exits non-zero on a failure, and also when a tool, file or
@@ -57,23 +63,36 @@ Checks
        wire may run above Metal5 or in the notch, and the check fails when
        the routed database holds no signal wiring.
    * - ``spare-count``
-     - The names of the spare clusters and revision cells are read from the
-       RTL (``rtl/spare_cluster.sv``, ``rtl/revision_cell.sv`` and their
-       instances). On ``SPARE_ODB`` (by default ``FINAL_ODB``) every cell
-       must be there by name with its master or its scan twin, every tied
-       pin on its own cluster's tie, every spare logic output and revision
-       tiehi output unconnected, each revision tielo on the data path of a
-       ``ring_word`` register, and every cell placed and on VDD and VSS.
+     - The spare clusters and revision cells are read from the RTL
+       (``rtl/spare_cluster.sv``, ``rtl/revision_cell.sv`` and their
+       instances), with the ``USE_*`` parameters that mark a cluster's
+       cells as used and the ``VALUE`` of each revision cell. On
+       ``SPARE_ODB`` (by default ``FINAL_ODB``) every cell must be there by
+       name with its master or its scan twin, placed and on VDD and VSS.
+       Every pin that the RTL ties must be on its own cluster's tie, and
+       the output of every unused spare logic cell must drive nothing. The
+       pins of a used cell that the RTL takes from the wrapper's ports must
+       be off the ties, each input driven by a cell other than a tie cell
+       and each output loaded. Of each revision cell, the tie that
+       ``VALUE`` selects must reach the data path of a ``ring_word``
+       register, and the other must drive nothing. The check lists every
+       used cell with the net, driver and load count of each pin.
        ``make floorplan`` runs it on ``2_floorplan.odb``.
    * - ``spare-report``
      - On ``SPARE_ODB`` (by default ``3_place.odb``) each register's clock
        is traced back through buffers, inverters and clock gates to its
        source. Every register must lie within 200 um, straight line between
-       cell centres, of a spare flip-flop on the same clock; the registers
-       of the divided readout clock are counted apart. The report in
-       ``build/checks/spare_report.txt`` lists the clusters with their
-       places, the cells by type, and the farthest register of each clock
-       with its straight-line and Manhattan distances.
+       cell centres, of an unused spare flip-flop on the same clock, with
+       the used cells read from the RTL as for ``spare-count``. The
+       registers of the divided readout clock are counted apart. The report
+       in ``build/checks/spare_report.txt`` lists the clusters with their
+       places and used cells, the cells by type, each used cell with the
+       net on each of its pins, the spares left of each kind in each
+       cluster as unused of held, and the farthest register of each clock
+       with its straight-line and Manhattan distances. On the placed
+       database the used cells' pins are still on their ties, and with
+       ``SPARE_ODB`` set to the final database the report shows the nets
+       of the change.
    * - ``bench-cycles``
      - The testbench's workload run, built with Verilator. The tap register
        to bank write must take at most 6 cycles on each of the eight banks,
@@ -92,16 +111,6 @@ counts the nets whose global-route guides cross the middle of each part of
 the gap, against the gap's Metal2 and Metal4 tracks, and draws the guide
 length of each 10 um tile against its track length on Metal2 to Metal5. It
 fails on a database without guides.
-
-``make base-checksums`` is a record, not a check, and ``make signoff`` runs
-it last. For every layer below Metal1 in the kit's layer list
-(``sg13g2.lyp``: wells, active, poly, implants, contacts and their fill
-datatypes), it flattens and merges the finished GDS and writes a SHA-256 of
-the polygons in a canonical order to ``build/checks/base_layers.txt``. Two
-GDS files that draw the same shapes give the same sums whatever their
-hierarchy. It fails on a layer of the GDS that the kit's list does not
-name. A copy with one Activ shape moved by 0.2 um changed the Activ sum
-alone.
 
 The route step writes ``reports/sram_input_hold.txt``: every SRAM data,
 address and enable input with its hold slack at the fast corner and its
@@ -138,6 +147,59 @@ clocked out.
 
 Icarus does not parse property implication, so the four-state check
 simulates copies of the RTL files with their concurrent assertions blanked.
+
+Base layers and the change of release 1.4
+------------------------------------------
+
+``make base-checksums`` runs last in ``make signoff``. For every layer below
+Metal1 in the kit's layer list (``sg13g2.lyp``: wells, active, poly,
+implants, contacts and their fill datatypes), it flattens and merges the
+finished GDS and writes a SHA-256 of the polygons in a canonical order to
+``build/checks/base_layers.txt``. Two GDS files that draw the same shapes
+give the same sums whatever their hierarchy. The table is then compared
+with release 1.3's, ``runs/062-base-layers.txt`` (option ``--expect``). A
+layer whose GDS number, polygon count, text count or sum differs, or that
+only one table has, gives a DIFFER line and fails the check, and the result
+of the comparison is appended to the table. The check also fails on a layer
+of the GDS that the kit's list does not name, and on an expected table
+without exactly one header or with a row that it cannot read. A copy of the
+chip with one Activ shape moved by 0.2 um changed the Activ sum alone. On a
+small test layout, one Activ shape moved by 0.2 um and one Metal1 shape
+lengthened gave one DIFFER line, for Activ.drawing, and a failure.
+
+``make base`` runs the same comparison on the GDS of release 1.3 rebuilt
+from commit 1b12813 (``build/checks/base_layers_rebuilt.txt``), before the
+ECO stage starts from its database. On a failure it deletes that table, so
+that no later target takes the rebuilt base as made.
+
+``make eco-paths`` is a report, not a check. It reads the final database at
+each sign-off corner with the extraction that ``make views`` wrote and the
+functional constraints, and for each net that the change made
+(``u_core.gate_active``, ``u_core.gate_low_next``,
+``u_core.configured_next`` and ``u_core.gate_low_shadow_next``) it writes
+the worst setup and hold path through the net, with start point, end point
+and slack, to ``build/checks/eco_paths_CORNER.tsv``, and the full path
+reports to its log. It fails when a net is missing or has no setup or no
+hold path through it.
+
+Sign-off's frozen check compares the final database with the rebuilt
+release 1.3 database (``[frozen]`` in ``signoff/jinhua_corr.toml``). It
+keeps the base layers (the same cells in the same places, fill included),
+the placement, the clock tree, the ports, the pins and their order, and the
+outline, and gives the figures ``cells_added``, ``cells_removed``,
+``cells_resized``, ``cells_moved`` and ``nets_rerouted``. These figures
+count a cell only when at least one of its pins is connected. The tiehi of
+revision bit 0 had no connected pin in the base and drives the bit's net
+after the change, so it reads as one added cell, although the database
+holds the same cells at the same places. The tiehis of bits 1 and 2 have
+no connected pin in either database and are counted in neither. This is a
+property of the tool's count, not a change of the layout.
+
+``make eco-equiv`` runs sign-off's equivalence check, against a fresh
+synthesis of release 1.4's RTL, and its RTL check on the netlist of the
+change before routing (``6_0_connected.v``), with the output in
+``build/signoff/eco_connected``. These are sign-off's own checks, run on an
+earlier database, and the whole run repeats them on the final one.
 
 Routing layers
 --------------

@@ -15,8 +15,10 @@ are part of that outline. A review of the release 1.2 power plan, which puts
 the rarely loaded registers behind clock gates, added items R16 to R18. A
 review of the release 1.3 plan, which adds spare cells, a revision number
 and hold margin at the SRAM inputs, added items R19 to R23. R20 and R21
-concern the first change of the metal layers alone, whose tests belong to
-that release.
+concern the first change of the metal layers alone, and release 1.4 covers
+them. A review of the release 1.4 plan, which adds the ``gate_low`` bit and
+the ``configured`` rule in spare cells on release 1.3's base layers, added
+items R24 to R28.
 
 .. list-table::
    :header-rows: 1
@@ -293,18 +295,27 @@ that release.
        and start an integration and a full frame before the host's first
        ring load can take effect.
      - serious
-     - That revision also holds GATE low until the core has applied its
-       first configuration load after RST_N, and its revision number tells
-       the host which rule applies.
-     - Not in release 1.3. The bench runs of that revision cover it.
+     - Revision 1 also holds GATE low until the core has applied its first
+       configuration word after RST_N (``configured``, reset by RST_N
+       alone), and its revision number tells the host which rule applies.
+     - Release 1.4. Bench runs of an active-low GATE from RST_N, of GATE
+       before and after the first applied word, and of a core reset that
+       keeps ``gate_low`` and ``configured``, on the RTL and both netlists
+       (RUN-FIGURE(bench run names)). Equivalence with the resynthesized
+       RTL and the RTL check on the connected netlist before routing
+       (``make eco-equiv``) and on the final netlist in sign-off.
    * - R21
      - The change of R20 needs two muxes, and the clusters beside the ring
        held one each.
      - minor
      - Two muxes in every cluster and three clusters beside the ring, one
        on the ring clock and two on ``clk`` with the configuration's reset.
-     - ``make spare-report`` lists the cells by type and cluster. The change
-       itself belongs to the next revision.
+     - Release 1.4 uses three of the six muxes and leaves at least one of
+       each kind that it uses. ``make spare-count`` on the final database
+       lists the used cells off their ties and every other spare tied,
+       ``make spare-report`` the spares left of each kind by cluster, and
+       the ECO stage's report the used and left cells of the three
+       clusters.
    * - R22
      - The lane channel registers at the west end, where the read data
        registers of B2 and B6 begin, lie about 320 um from a cluster at the
@@ -335,3 +346,66 @@ that release.
      - The route step's report of every SRAM input
        (``reports/sram_input_hold.txt``) from its last extraction, and
        sign-off's hold at the fast corner.
+   * - R24
+     - The workload run releases RST_N and never writes the ring, and its
+       GATE first rises in bin 38. In revision 1 ``configured`` stays 0, no
+       integration starts, the bench reports missed updates and the frame
+       checks fail, and the power and IR drop figures would come from an
+       idle chip. Eight more tests raise GATE before any applied word.
+     - serious
+     - The bench applies one configuration word with the reset values after
+       every RST_N before GATE first rises, and the model and the expected
+       start bins follow the rule. The tests so changed are named, and one
+       run shows GATE ignored without an applied word.
+     - Bench on the RTL and both netlists, RUN-FIGURE(bench run names);
+       sign-off's bench goals, and power and static drop from the workload
+       with the word applied.
+   * - R25
+     - ``gate_seen``'s D pin is driven by the hold logic
+       ``bin_last ? gate_level : gate_seen``. With ``gate_active`` on D, a
+       configured active-high module whose GATE rises at slot 100 of bin 40
+       has ``gate_seen`` high from about slot 103, so the integration
+       starts at the end of bin 40 instead of bin 41, and the frame header,
+       the drain and the snapshots move one bin early.
+     - serious
+     - ``gate_active`` replaces the synchronized GATE at the GATE input of
+       that hold logic. The ECO stage finds that input by tracing the cone
+       of ``gate_seen`` and stops unless GATE enters it at exactly one pin.
+     - Equivalence with the resynthesized RTL and the RTL check on the
+       connected netlist (``make eco-equiv``) and in sign-off; bench runs
+       that check the start bin for both polarities
+       (RUN-FIGURE(bench run names)).
+   * - R26
+     - The accepted load and the load enable of ``channel_en`` exist only
+       as active-low nets (a nand2 and a nand3 with their buffers). With the
+       tiehi on A1 and the enable on S, ``configured`` is set at the first
+       ``clk`` edge after RST_N with no load, and the shadow copy and the
+       core copy follow their inputs in every cycle except a load.
+     - serious
+     - Each hold mux takes the enable net that exists on S, with its data
+       inputs in that net's polarity: the register's own Q on A1, which S
+       selects while no load is applied, and the new value on A0. The ECO
+       stage finds each enable and the level at which the registers hold
+       from the Liberty functions of their input cones.
+     - Equivalence and the RTL check (``make eco-equiv``, sign-off); bench
+       runs of GATE before and after the first applied word
+       (RUN-FIGURE(bench run names)).
+   * - R27
+     - The used spare cells, their tie nets and the revision cells are
+       dont_touch in the routed database, so moving a pin stops with
+       ODB-0369, ODB-0372 or ODB-0373.
+     - minor
+     - The ECO stage clears dont_touch on each cell and net that it
+       changes, moves the pins and sets the flag again.
+     - The ECO stage's log and report (26 pins moved, the flag set again);
+       ``make spare-count`` on the final database; sign-off's frozen check
+       against the rebuilt release 1.3 database.
+   * - R28
+     - The plan kept status bit 2 as the GATE level, but bit 2 is
+       ``integrating``, and the synchronized pin level is bit 4.
+     - minor
+     - Bit 4 stays the synchronized pin level, before ``gate_low`` and
+       ``configured`` act.
+     - The status word table of the Interface document; a bench run that
+       reads the status word on an active-low module
+       (RUN-FIGURE(bench run names)).

@@ -6,11 +6,15 @@ more chips behind its sensor board, chains their configuration rings and
 reads the byte stream of each chip with its own receiver. The pins and their
 timing are given in the Jinhua-CORR interface.
 
-These notes give release 1.3 (commit 1b12813), which adds spare cells for
-a change of the metal layers alone and a revision number in the status
-word, on a 2,396 x 2,170 um die. Its measured figures come from run 62, a
-clean checkout of that commit through ``make signoff``, ``make views`` and
-the release run. Release 1.2 (commit 22157ee, 2,389 x 2,170 um), release
+These notes give release 1.4, revision 1 of the metal layers, made by a
+change of the metal layers alone on the base layers of release 1.3 (commit
+1b12813). It adds a GATE polarity option and holds GATE off after RST_N
+until the host has applied a configuration word (section Revision 1). The
+2,396 x 2,170 um die, the pads, the bonding plan and the pins are those of
+release 1.3. The measured figures in these notes come from run 62, a clean
+checkout of release 1.3 through ``make signoff``, ``make views`` and the
+release run, until release 1.4's run (RUN-FIGURE(release 1.4 run)) replaces
+them. Release 1.2 (commit 22157ee, 2,389 x 2,170 um), release
 1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit 851819e,
 3,034 x 2,170 um) have their own notes at those commits. The west side, the supplies' voltages, the pins and
 the interface's timing are the same in every release.
@@ -218,10 +222,13 @@ Reset sequence
    two RING_CLK edges, so the first access starts shifting at the third
    edge or later. While CLK is stopped the core stays in reset and the ring
    refuses every load.
-#. The configuration now has its reset value, with every channel enabled and
-   snapshots on. An access can change it, and the status words of the next
-   access show whether it was refused and whether ``applied`` advanced.
-#. Raise GATE to integrate.
+#. The configuration now has its reset value, with every channel enabled,
+   snapshots on and GATE active high. Shift one access and load it, with
+   ``gate_low`` set for an active-low module, and check in the status words
+   of the next access that no chip refused it and that ``applied`` advanced.
+   In revision 1 GATE has no effect until then, so this access is needed
+   even when every field keeps its reset value.
+#. Drive GATE to its active level to integrate.
 
 A ring word with ``core_reset`` set restarts the datapath and keeps the
 configuration. It also ends any integration without a frame and cuts off a
@@ -235,10 +242,58 @@ record in progress. After such a word:
    acknowledge has crossed back, and a step of ``applied`` in a later
    status word shows that the reset has ended. A configuration word shifted
    in before that is refused and must be sent again.
-#. The bin number and the snapshot sequence count from 0 again. GATE held
-   high through the reset starts a new integration with bin 1 as its first
-   data bin. A host that wants the next integration to start later holds
-   GATE low through the reset.
+#. The bin number and the snapshot sequence count from 0 again. The
+   configuration, ``gate_low`` and the applied first word are kept, so GATE
+   held at its active level through the reset starts a new integration with
+   bin 1 as its first data bin. A host that wants the next integration to
+   start later holds GATE inactive through the reset.
+
+Revision 1
+----------
+
+Release 1.4 reads 1 in status bits 7:5, and releases 1.0 to 1.3 read 0. A
+host that serves both reads the revision from the first status word after
+RST_N, which the ring returns at the first access whether or not its load is
+accepted, and then follows the rules of that revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Subject
+     - Revision 0
+     - Revision 1
+   * - GATE polarity
+     - active high only
+     - configuration word bit 18, ``gate_low``: 0 active high, 1 active
+       low
+   * - GATE after RST_N
+     - counts from the first bin boundary
+     - counts only after the core has taken the first configuration word
+       after RST_N
+   * - GATE after a ``core_reset`` word
+     - counts from the first bin boundary
+     - the same, since ``gate_low`` and the first word are kept
+   * - Status bit 4
+     - GATE pin, synchronized
+     - GATE pin, synchronized, before ``gate_low`` acts
+
+A timing unit that drives GATE active low connects to the GATE pin directly,
+and the host sets ``gate_low`` in every word that it writes, since a word
+with the bit clear makes the chip integrate on a high pin again. On
+revision 0 such a module needs an inverter on the board.
+
+The host must apply one configuration word after every RST_N before GATE
+counts. A host written for revision 0 that never writes the ring sees no
+integration and no frame on revision 1. Until the word is applied an
+active-low module, whose GATE rests high, starts nothing, so the chip does
+not send a frame that nobody asked for. A refused load and a ``core_reset``
+word do not count as the first word.
+
+Each chip of a module takes the word at its own ``clk`` edge, after its own
+synchronizer. If the word arrives near a bin boundary while GATE is active,
+two chips can start their integrations one bin apart, so the host applies
+the first word while GATE is inactive.
 
 Readout receiver
 ----------------

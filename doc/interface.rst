@@ -6,6 +6,10 @@ a clock. The chip runs on CLK, takes its configuration over a ring shared by
 the chips of a detector module, and sends its results as a byte stream with a
 forwarded clock. Pin names are the port names of ``jinhua_corr``.
 
+This document gives revision 1 of the metal layers (release 1.4). Where
+revision 0 (releases 1.0 to 1.3) behaves differently, the difference is
+stated.
+
 Ports
 -----
 
@@ -120,6 +124,42 @@ sample decides whether the bin that the boundary begins is a data bin, and
 the boundary after it issues that bin (specification, section Integration).
 A GATE pulse that rises and falls between two such samples is never seen.
 
+The level that the boundary samples is ``gate_active``. In revision 0 it is
+the synchronized GATE. In revision 1 it depends on two core registers,
+``gate_low`` (configuration word bit 18) and ``configured``, both cleared by
+RST_N alone.
+
+.. list-table:: GATE as sampled at the bin boundary
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - ``configured``
+     - ``gate_low``
+     - ``gate_active``
+   * - 0
+     - any
+     - 0. No integration starts, whatever the pin does
+   * - 1
+     - 0
+     - the synchronized GATE, active high as in revision 0
+   * - 1
+     - 1
+     - the synchronized GATE inverted, so the chip integrates while the
+       pin is low
+
+``gate_low`` is loaded from the shadow copy, and ``configured`` is set,
+at the ``clk`` edge at which the core takes an update that carries no
+``core_reset``. A ``core_reset`` word loads neither, and a commanded core
+reset keeps both. The boundary at that edge still samples the old
+``gate_active``, and every later boundary samples the new one, so the
+change acts like a GATE edge in that cycle.
+
+In revision 1 the host must apply one configuration word after every RST_N
+before GATE counts, even a word that keeps every reset value. A step of
+``applied`` in a later status word shows that the core has taken it. Until
+then an active-low module, whose GATE rests high, starts no integration and
+no frame.
+
 Configuration ring
 ------------------
 
@@ -160,7 +200,12 @@ nothing, and the status word that it loads has ``refused`` set.
      - 0
      - 1 resets the core datapath, and the other fields of the word are not
        applied
-   * - 31:18
+   * - 18
+     - ``gate_low``
+     - 0
+     - 1 inverts GATE ahead of the integration logic (section Pulse and GATE
+       inputs). Revision 0 ignores the bit
+   * - 31:19
      -
      - 0
      - reserved, write 0
@@ -196,13 +241,13 @@ nothing, and the status word that it loads has ``refused`` set.
    * - 4
      - ``gate``
      - 0
-     - GATE as last synchronized
+     - the GATE pin as last synchronized, before ``gate_low`` and
+       ``configured`` act
    * - 7:5
      - ``revision``
-     - 0
-     - revision of the metal layers, 0 in the base layers. A later revision
-       that changes the metal layers alone gives its own number here, and
-       the host reads it to know which rules of that revision apply
+     - 1
+     - revision of the metal layers: 1 in release 1.4, 0 in releases 1.0
+       to 1.3. The host reads it to know which rules apply
    * - 15:8
      - ``applied``
      - 0
@@ -226,11 +271,11 @@ which neither shift nor load. The core leaves reset two ``clk`` cycles after
 RST_N rises, and its ready level then needs two more ``ring_clk`` edges to
 cross into the ring domain. With ``clk`` running, a load at the first or
 second edge after the ring leaves reset (the third or fourth after RST_N
-rises) is therefore refused and returns the status word 0x00000003. The
-fifth edge after RST_N rises is the first that can accept a load. A load at
-one of the first three edges after the ring leaves reset finds bits 2 to 31
-as in the After reset column, and one at the next three edges finds the core
-as it was when RST_N was released.
+rises) is therefore refused and returns the status word 0x00000023
+(0x00000003 in revision 0). The fifth edge after RST_N rises is the first
+that can accept a load. A load at one of the first three edges after the
+ring leaves reset finds bits 2 to 31 as in the After reset column, and one
+at the next three edges finds the core as it was when RST_N was released.
 
 Readout stream
 --------------
@@ -351,14 +396,15 @@ Requests that meet
        Resets. ``rd_valid``, ``rd_frame`` and ``rd_data`` go to 0 at once and
        ``rd_clk`` stops low. A record in progress is cut off and not resumed,
        and an integration in progress ends without a frame. The
-       configuration, the ring and the crossings keep their state. The word
+       configuration, ``gate_low`` and ``configured`` included, the ring and
+       the crossings keep their state, and the word loads neither. The word
        is acknowledged and counted in ``applied`` once the datapath has left
        reset. In test mode the word is acknowledged and counted and does
        nothing.
    * - A ring load at the first ``ring_clk`` edge after the ring leaves
        reset
      - Refused, as is one at the second edge, with the status word
-       0x00000003 (section Configuration ring).
+       0x00000023 (section Configuration ring).
    * - A ring load in the first ``ring_clk`` cycle after a core reset ends
      - Refused, with ``core_in_reset`` and ``refused`` set, until the
        acknowledge of the ``core_reset`` word has crossed back.
@@ -366,18 +412,32 @@ Requests that meet
      - Counted in bin 0. A pulse input that is already high when the reset
        ends also counts as one rise in bin 0, because the edge detector
        starts from low.
-   * - GATE high in the first ``clk`` cycle after a reset ends
-     - GATE is first seen high at the boundary that ends bin 0, so bin 1 is
+   * - ``gate_active`` high in the first ``clk`` cycle after a reset ends
+     - It is first seen high at the boundary that ends bin 0, so bin 1 is
        the start bin and bin 2 the first issue bin. Bin 0 is never a data
-       bin.
+       bin. In revision 1 this holds after a ``core_reset`` word that
+       follows an applied word. After RST_N ``gate_active`` stays low until
+       the first word has been applied.
+   * - GATE at its active level before the first configuration word after
+       RST_N (revision 1)
+     - Not seen. No integration starts, ``integrating`` stays 0 and status
+       bit 4 shows the pin. The first boundary after the ``clk`` edge at
+       which the core takes the word is the first that can see GATE, with
+       the latencies of the specification, section Latencies at the pins.
+   * - A configuration word that changes ``gate_low`` during an integration
+     - Acts as a GATE edge in the cycle in which the core takes the word.
+       If ``gate_active`` then reads low, the integration ends and its frame
+       follows as after a GATE fall in that cycle.
    * - A ring load while the previous update is not acknowledged
      - Refused. The shifted word is replaced by the status word and must be
-       shifted in again.
+       shifted in again. In revision 1 the refused word loads no
+       ``gate_low`` and does not set ``configured``.
    * - ``ring_load`` held high over several edges
      - The first edge applies the shifted word. The following edges are
        refused and each loads the status word, until the acknowledge
        returns. The next edge then applies the status word loaded at the
        edge before as a configuration word, so its bits 15:0 become
-       ``channel_en`` and bit 17, which is bit 1 of the bin number, can
-       reset the core. ``ring_load`` must therefore be high for one edge
-       only.
+       ``channel_en``, bit 17, which is bit 1 of the bin number, can
+       reset the core, and in revision 1 bit 18, bit 2 of the bin number,
+       becomes ``gate_low``. ``ring_load`` must therefore be high for one
+       edge only.

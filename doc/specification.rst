@@ -14,8 +14,13 @@ Radio-Astronomy", 1998, section 3.1: every delayed value loads exactly one
 multiplier, and the top bits of every accumulator can be sampled while the
 correlator runs.
 
-The RTL that this document describes is frozen at commit fe8cb70. A later
-change to the function is made as an ECO on the frozen design.
+The function was frozen at commit fe8cb70, and releases 1.0 to 1.3 keep it.
+This document describes release 1.4, revision 1 of the metal layers, which
+adds a GATE polarity bit and holds GATE off after RST_N until the first
+configuration word has been applied. Release 1.4 is made in the metal and
+via layers alone on the base layers of release 1.3 (section Metal-only
+change of release 1.4). Release 1.3's behaviour is called revision 0 where
+the two differ.
 
 Sizes
 -----
@@ -289,10 +294,14 @@ Integration
 -----------
 
 GATE is synchronized and sampled at bin boundaries only, so an integration is
-a whole number of bins. A fine bin is a data bin when GATE was seen high at
-the boundary that began it, unless the start of the integration is held off
-(item 4 below). Issue bin m processes the fine bin m-1 that closed at its
-start, so issue follows the GATE samples one boundary late.
+a whole number of bins. What the boundary samples is ``gate_active``: the
+synchronized GATE in revision 0, and in revision 1 ``configured`` and
+(synchronized GATE xor ``gate_low``), as the Interface document gives under
+Pulse and GATE inputs. In this section GATE means that level. A fine bin is a
+data bin when GATE was seen high at the boundary that began it, unless the
+start of the integration is held off (item 4 below). Issue bin m processes the
+fine bin m-1 that closed at its start, so issue follows the GATE samples one
+boundary late.
 
 #. An integration starts at a boundary when the boundary before it saw GATE
    high, no integration runs, and no full frame is waiting or being sent
@@ -359,6 +368,41 @@ crosses through a third synchronizer, which RST_N clears to not ready. The
 ring refuses a load while an acknowledge is outstanding or the ready level is
 low, and the Interface document gives the resulting refusals edge by edge.
 
+Revision 1 adds three registers and the logic in front of the GATE sample,
+all built from spare cells (section Metal-only change of release 1.4).
+
+.. list-table:: Registers of revision 1
+   :header-rows: 1
+   :widths: 18 22 34 26
+
+   * - Register
+     - Clock, reset
+     - Loads
+     - Cells
+   * - shadow copy of ``gate_low``
+     - ``ring_clk``, ring reset
+     - word bit 18 at an accepted load, with the other shadow registers
+     - ``u_spare_ring.u_dff0`` and ``u_mux0``
+   * - ``gate_low``
+     - ``clk``, ``rst_cfg_n`` (RST_N alone)
+     - the shadow copy, at the edge at which the core loads ``channel_en``
+       (an update without ``core_reset``)
+     - ``u_spare_cfg0.u_dff0`` and ``u_mux0``
+   * - ``configured``
+     - ``clk``, ``rst_cfg_n``
+     - 1, on the same load enable. Only RST_N clears it
+     - ``u_spare_cfg0.u_dff1`` and ``u_mux1``
+   * - ``gate_active`` (logic)
+     -
+     - ``configured`` and (synchronized GATE xor ``gate_low``), sampled
+       at the bin boundary in place of the synchronized GATE
+     - ``u_spare_cfg1.u_xor``, ``u_nand0`` and ``u_inv0``
+
+The shadow copy crosses into ``clk`` like the other shadow registers. It holds
+still from the accepted load until the acknowledge, and the core copies it
+only when the synchronized update toggle changes. Status bit 4 stays the
+synchronized pin level, since the host knows the polarity that it loaded.
+
 Resets
 ------
 
@@ -381,8 +425,9 @@ through.
      - counters, taps, coarse state, issue and pipeline state, readout,
        snapshot sequence, bin number; the command holds the reset for 16
        core cycles and the reset synchronizer releases it two cycles later
-     - configuration, shadow registers, the crossing toggles, the ring, and
-       the words in the SRAMs as for RST_N
+     - configuration (``gate_low`` and ``configured`` included), shadow
+       registers, the crossing toggles, the ring, and the words in the
+       SRAMs as for RST_N
 
 The command is ignored in test mode. While the core datapath is in reset, its
 ports accept nothing: the ring refuses loads and the readout sends no byte.
@@ -428,7 +473,10 @@ the boundary edge hands the count to tap 0. The boundary that ends bin n is
 edge B + 272(n+1). When it starts an integration, bin n is the first data bin
 and the frame's start bin, and bin n+1 is the first issue bin. No boundary
 begins bin 0, so bin 0 is never a data bin, and GATE held high through a
-reset gives bin 1 as the first data bin.
+reset gives bin 1 as the first data bin. In revision 1 that holds through a
+commanded core reset. After RST_N ``gate_active`` is low until the core has
+taken the first configuration word, and the first boundary after that edge
+is the first that can see GATE high.
 
 Modes
 -----
@@ -786,7 +834,8 @@ dont_touch.
    * - ``ring_clk``
      - ``clk``
      - update toggle (``u_ring.u_update_sync``) qualifying the shadow
-       registers, status acknowledge
+       registers, ``gate_low``'s shadow (``u_spare_ring.u_dff0``) among
+       them, status acknowledge
    * - ``clk``
      - ``ring_clk``
      - update acknowledge, status toggle (``u_ring.u_status_sync``)
@@ -930,10 +979,14 @@ cells on about 73 um of one row (276 um2 with the scan flip-flops).
      - 1 each
      - the cluster's own ties, 14 and 13 pins
 
-No spare output drives anything. The cells are named in the RTL
-(``u_core.u_spare_<place>.u_nand0`` and so on), so both netlists and the
-layout carry the same names, and the equivalence checks and the RTL check
-match them by name.
+In the base layers no spare output drives anything. The cells are named in
+the RTL (``u_core.u_spare_<place>.u_nand0`` and so on), so both netlists and
+the layout carry the same names, and the equivalence checks and the RTL
+check match them by name. A cell put to use keeps its name. Parameters of
+the wrapper (``USE_DFF0``, ``USE_MUX0`` and so on) take the used cell's
+inputs from the wrapper's ports instead of the cluster's ties and bring its
+output out, and release 1.4 uses nine cells in this way (section Metal-only
+change of release 1.4).
 
 .. list-table:: Places
    :header-rows: 1
@@ -1004,19 +1057,21 @@ the two chains hold 1,907 flip-flops each (run 62).
 ``make spare-count`` checks by name, after the floorplan step and on the
 final database, that every cell of every cluster and revision cell is
 there with its master, that each tied pin is still on its own cluster's
-tie, that the revision nets reach the ring register, and that every cell
-is placed and on VDD and VSS. The structure check of sign-off needs no
+tie and each used cell off it, that the revision nets reach the ring
+register, and that every cell is placed and on VDD and VSS (the Jinhua-CORR
+own checks give the details). The structure check of sign-off needs no
 entry for the spares. Their unloaded outputs are not among the items that
 it judges (constant and unread ports, latches, loops and drivers).
 
-Status bits 7:5 are the revision number, 0 in these base layers. Each bit
-comes from a ``revision_cell``: an ``sg13g2_tielo`` that drives the bit's
-net into the load mux of ring register ``ring_word[5 + i]``, and an
-``sg13g2_tiehi`` beside it with its output open. A later revision moves
-the net from the tielo to the tiehi in metal alone. Synthesis sees the
-cells as black boxes, so it cannot fold the constant into the ring
-register's logic. The six cells sit on the row above the ring's spare
-cluster, where placement draws the ring's status load.
+Status bits 7:5 are the revision number, 0 in the base layers of release 1.3
+and 1 in release 1.4. Each bit comes from a ``revision_cell``, an
+``sg13g2_tielo`` and an ``sg13g2_tiehi`` side by side. Its ``VALUE`` parameter
+selects the cell whose output drives the bit's net into the load mux of ring
+register ``ring_word[5 + i]``, and the other drives nothing. In the base
+layers every bit is on its tielo, and release 1.4 moves bit 0 to its tiehi in
+metal alone. Synthesis sees the cells as black boxes, so it cannot fold the
+constant into the ring register's logic. The six cells sit on the row above
+the ring's spare cluster, where placement draws the ring's status load.
 
 SRAM models by corner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1273,17 +1328,240 @@ lane logic out of the channels, which start at 0.658 between two bank rows
 22 to 36 of the run record "Runs 22 to 38: the release 1.1 outline at
 placement and global route").
 
-Release 1.0 (commit 851819e) had a 3,034 x 2,170 um die. Its core of
-2,293.44 x 997.92 um, as wide as B4 and B5 side by side required, sat on the
-south margin of the ring, and a band 481.64 um high between the core and the
-north pads held no cells. Release 1.1 makes the core as tall as the ring
-allows and recovers that band, so its die of 2,417 x 2,170 um
-(5,244,890 um^2) is 20 % smaller than the 6,583,780 um^2 of release 1.0.
-Release 1.2 keeps that arrangement. Its clock gates removed the enable
-muxes, so the cells fell from 23,007 (440,785 um^2) to 20,564
-(418,012 um^2), and the prefix adders of the coarse lane totals (section
-Clock gates) brought them back to 21,033 (422,695 um^2), on a core
-1,588.32 um wide and a die of 5,184,130 um^2. Release 1.3 adds the spare and
-revision cells, 21,050 cells in all (427,402 um^2), and its core of
-1,595.52 um and die of 5,199,320 um^2 are 21 % smaller than those of
-release 1.0.
+Release 1.0 (commit 851819e) had a 3,034 x 2,170 um die. Its core of 2,293.44
+x 997.92 um, as wide as B4 and B5 side by side required, sat on the south
+margin of the ring, and a band 481.64 um high between the core and the north
+pads held no cells. Release 1.1 makes the core as tall as the ring allows and
+recovers that band, so its die of 2,417 x 2,170 um (5,244,890 um^2) is 20 %
+smaller than the 6,583,780 um^2 of release 1.0. Release 1.2 keeps that
+arrangement. Its clock gates removed the enable muxes, so the cells fell from
+23,007 (440,785 um^2) to 20,564 (418,012 um^2), and the prefix adders of the
+coarse lane totals (section Clock gates) brought them back to 21,033 (422,695
+um^2), on a core 1,588.32 um wide and a die of 5,184,130 um^2. Release 1.3
+adds the spare and revision cells, 21,050 cells in all (427,402 um^2), and its
+core of 1,595.52 um and die of 5,199,320 um^2 are 21 % smaller than those of
+release 1.0. Release 1.4 keeps release 1.3's die, core and cells.
+
+Metal-only change of release 1.4
+--------------------------------
+
+Release 1.4 takes the base layers of release 1.3 as made: every layer below
+Metal1 with its fill, and with them every cell and its place. The change is
+made on release 1.3's routed database in the metal and via layers alone. No
+cell is added, removed, moved or resized, and no antenna diode is added. The
+clock tree, the scan chains, the ports, the pins and their order and the
+outline stay as they are.
+
+Cells in use
+~~~~~~~~~~~~
+
+The registers and logic of revision 1 (section Configuration ring) are built
+from nine spare cells of the three clusters beside the ring, and the
+revision number from one revision cell. Scan insertion made the spare
+flip-flops scan flip-flops, and they stay in their chains.
+
+.. list-table:: Cells used by release 1.4, under ``u_core``
+   :header-rows: 1
+   :widths: 22 12 18 48
+
+   * - Cluster
+     - Cell
+     - Kit cell
+     - Use
+   * - ``u_spare_ring``
+     - ``u_dff0``
+     - sg13g2_sdfrbp_1
+     - shadow copy of ``gate_low``
+   * -
+     - ``u_mux0``
+     - sg13g2_mux2_1
+     - its hold mux on the accepted load, with word bit 18 as the new value
+   * - ``u_spare_cfg0``
+     - ``u_dff0``
+     - sg13g2_sdfrbp_1
+     - ``gate_low``
+   * -
+     - ``u_mux0``
+     - sg13g2_mux2_1
+     - its hold mux on the load enable of ``channel_en``, with the shadow
+       copy as the new value
+   * -
+     - ``u_dff1``
+     - sg13g2_sdfrbp_1
+     - ``configured``
+   * -
+     - ``u_mux1``
+     - sg13g2_mux2_1
+     - its hold mux on the same enable, with the cluster's tiehi as the new
+       value
+   * - ``u_spare_cfg1``
+     - ``u_xor``
+     - sg13g2_xor2_1
+     - synchronized GATE xor ``gate_low``
+   * -
+     - ``u_nand0``
+     - sg13g2_nand2_1
+     - that result nand ``configured``
+   * -
+     - ``u_inv0``
+     - sg13g2_inv_1
+     - ``gate_active``, into the hold logic of ``gate_seen``
+   * - ``u_ring.u_revision0``
+     - ``u_tiehi``
+     - sg13g2_tiehi
+     - revision bit 0, moved from the tielo, which keeps a net of its own
+       (``u_core.u_ring.u_revision0.tie_lo``) and drives nothing
+
+Both load enables exist in release 1.3's netlist only as active-low nets (a
+nand2 and a nand3, each with its buffers). Each hold mux therefore has the
+active-low net on its select, which is high while no load is applied, and
+the register's own Q on the side that the select then takes (A1). The new
+value is on A0. Wired as for an active-high enable, with the new value on
+A1, ``configured`` would be set at the first edge after RST_N without any
+load, and both copies would follow their inputs in every cycle except a
+load.
+
+``gate_seen`` samples GATE at a bin boundary and holds it otherwise, through
+the hold logic ``bin_last ? gate_level : gate_seen`` in front of its D pin in
+release 1.3's netlist. ``gate_active`` replaces the synchronized GATE at the
+GATE input of that logic, not at the D pin. On the D pin ``gate_seen`` would
+load in every cycle, and an integration would start one bin early.
+
+The RTL of release 1.4 describes the same cells. Each used spare is the
+same kit cell instance as before, with its pins on the wrapper's ports, so
+both netlists and the layout carry it under one name, and equivalence and
+the RTL check compare ``gate_low``, ``configured`` and the shadow copy by
+name.
+
+Spares left
+~~~~~~~~~~~
+
+After the change 9 of the 416 spare cells are in use and 407 stay on their
+own cluster's ties. Over the chip 49 of 52 spare flip-flops, 49 of 52 mux2,
+25 of 26 xor2, 51 of 52 nand2 and 51 of 52 inverters are left, and every
+other kind is whole. In the three clusters beside the ring, one of the two
+ring flip-flops, two of the four ``clk`` flip-flops reset by RST_N alone,
+three of six mux2, two of three xor2, five of six nand2 and five of six
+inverters are left, so a second change of the configuration word still
+finds each kind.
+
+Which cells are in use is read from the RTL, from the ``USE_*`` parameters
+of each ``spare_cluster`` instance and the ``VALUE`` of each revision cell.
+``make spare-count`` and ``make spare-report`` count from there, and the
+200 um rule is measured to the unused spare flip-flops alone. The ECO
+stage's own report counts, in the three clusters, the cells of each kind
+that have an input off the cluster's ties.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco/gate_low.tcl`` finds every object by query: ring register bit
+18, the output of the GATE synchronizer, ``gate_seen``, the spare cells by
+name, and each load enable as the net in the input cones of the
+``shadow_channel_en`` and ``channel_en`` registers at which all of them hold
+their value, found by evaluating the Liberty functions of the cones. The
+GATE input of ``gate_seen``'s hold logic is the one pin in its input cone
+that the synchronizer's output reaches through its buffers. The stage stops
+when an object is missing, when the registers share no load enable, or when
+GATE enters the cone at more than one pin.
+
+The used spares, their tie nets and the revision cells are dont_touch in the
+base, and a dont_touch cell or net refuses a pin move. The stage clears the
+flag on each cell and net that it changes, moves 26 pins, and sets the flag
+again. It makes seven nets: ``gate_low_shadow_next``, ``gate_low_next``,
+``configured_next``, ``gate_differs``, ``gate_blocked`` and ``gate_active``
+under ``u_core``, and the revision tielo's ``tie_lo``. Its report
+(``6_0_eco_changes.txt``) lists every pin move with the old and new net.
+
+Routing takes the change inside an incremental global route. The wires of
+every changed net are removed and the detailed router, with the route
+step's settings, routes them again while every other wire stays. An antenna
+violation on the new wires gives a warning (``6_0_eco_antennas.log``) and
+is judged by sign-off's antenna check. Since no diode may be added, it is
+repaired by routing alone, such as a jumper to a higher layer, or with a
+spare cell. The stage stops when a net is left unrouted. The GDS gets its
+seal ring and fill as before. Activ and GatPoly fill depend only on the
+base layers, the cell outlines and the seal ring, so they come out as in
+release 1.3, and the metal fill is drawn again around the new wires.
+
+Build
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - Step
+   * - ``make base``
+     - Extracts commit 1b12813 into ``build/base-1.3`` and builds its
+       finished GDS there with that commit's flow at 8 threads, then
+       compares the base layer checksums of the rebuilt GDS with those of
+       run 62 (``runs/062-base-layers.txt``). Any difference stops the
+       build. The rebuilt routed database is the start of the ECO stage, a
+       flow variant ``eco``.
+   * - ``make eco-connect``
+     - The change on a copy of that database without routing
+       (``6_0_connected.odb`` and its netlist ``6_0_connected.v``).
+   * - ``make eco-equiv``
+     - Sign-off's equivalence check against a fresh synthesis of release
+       1.4's RTL, and its RTL check, on the connected netlist before any
+       routing (``build/signoff/eco_connected``).
+   * - ``make final``
+     - The change routed (``flow/eco/route.tcl``), then the flow's final
+       report step.
+   * - ``make gds``
+     - The finished GDS with seal ring and fill.
+   * - ``make signoff``
+     - The whole sign-off of the changed chip against the fresh synthesis,
+       with the frozen check against the rebuilt release 1.3 database, then
+       the own checks, and the base layer checksums of release 1.4's GDS
+       against run 62's.
+
+``make signoff`` from a clean checkout runs ``make base`` first, because
+the ECO stage starts from its database. ``make fresh-final`` still runs the
+flow from the RTL to a routed chip, which is not release 1.4's layout.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The three clusters stand in the gap column beside the ring, so the new nets
+are short. The only new path on ``clk`` through logic runs from the GATE
+synchronizer through the xor2, nand2 and inverter into the hold logic of
+``gate_seen``. It must meet hold at the fast corner without a delay cell.
+Where it falls short, the router can lengthen its wire or a spare buffer can
+be put into it. The path from the shadow copy into the core copy crosses
+from ``ring_clk`` to ``clk`` and is bounded to 7.0 ns like the other
+crossings. ``make eco-paths`` reports the worst setup and hold path through
+each new net at every corner.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, run 62 (1b12813)
+     - Release 1.4
+   * - Cells added, removed, moved and resized (frozen check)
+     -
+     - RUN-FIGURE(frozen cell figures)
+   * - Nets rerouted (frozen check)
+     -
+     - RUN-FIGURE(nets rerouted)
+   * - Setup through the new nets, slow corner
+     -
+     - RUN-FIGURE(eco-paths setup slack)
+   * - Hold through the new nets, fast corner
+     -
+     - RUN-FIGURE(eco-paths hold slack)
+   * - Setup, worst of every mode and corner
+     - +0.110 ns
+     - RUN-FIGURE(setup slack)
+   * - Hold, worst of every mode and corner
+     - +0.069 ns
+     - RUN-FIGURE(hold slack)
+   * - Power at the sustained workload
+     - 72.15 mW
+     - RUN-FIGURE(power)
+   * - Run time of ``make base`` and of the ECO stage
+     - 64 minutes to the GDS
+     - RUN-FIGURE(run time)
