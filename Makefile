@@ -113,13 +113,14 @@ pads-check:
 	@if [ -n "$(PADS_ODB)" ]; then openroad -no_init -python -no_splash -exit scripts/check_pads.py \
 		--odb $(PADS_ODB); else $(PYTHON) scripts/check_pads.py; fi
 
-# spare clusters and revision cells by name, on the final database unless SPARE_ODB is given
+# spare clusters and revision cells by name, the cells in use off their ties and every other
+# spare tied, on the final database unless SPARE_ODB is given
 SPARE_ODB ?=
 spare-count:
 	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_count.py --odb $(or $(SPARE_ODB),$(FINAL_ODB))
 
-# clusters, spare cells by type and the farthest register from a spare flip-flop of its clock,
-# on the placed database unless SPARE_ODB is given
+# clusters, spare cells by type, the cells in use and the spares left, and the farthest register
+# from an unused spare flip-flop of its clock, on the placed database unless SPARE_ODB is given
 spare-report:
 	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_report.py --odb $(or $(SPARE_ODB),$(PLACED)) \
 		--out $(CHECKS)/spare_report.txt

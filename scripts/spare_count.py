@@ -89,13 +89,13 @@ def main():
     placed = collections.Counter()
 
     # clusters
-    cells = rtl["cluster_cells"]
-    ties = spare_names.tie_drivers(cells)
     whole = 0
     cluster_counts = []
+    used_lines = []
+    used_count = 0
     for cluster in rtl["clusters"]:
         found = 0
-        for cell in cells:
+        for cell in cluster["cells"]:
             path = f"{cluster['path']}.{cell['name']}"
             inst = block.findInst(path)
             if inst is None:
@@ -105,29 +105,49 @@ def main():
             wanted = [cell["master"]] + ([twins[cell["master"]]] if cell["master"] in twins else [])
             check_common(inst, path, wanted, placed)
             is_flop = cell["master"] in twins
-            for pin, signal in cell["pins"].items():
+            if cell["used"]:
+                used_count += 1
+                used_lines.append(f"used {path} ({inst.getMaster().getName()})")
+            for pin, entry in cell["pins"].items():
                 iterm = inst.findITerm(pin)
                 net = iterm.getNet() if iterm is not None else None
-                if signal in ties:
-                    tie_name, tie_pin = ties[signal]
+                if cell["used"] and (entry["used"] or entry["tie"] and iterm is not None
+                                     and not iterm.isOutputSignal()):
+                    note = ", its cluster's tie in the RTL" if entry["tie"] else ""
+                    used_lines.append(f"  {pin:<4} {net.getName() if net else '-'}  from "
+                                      f"{spare_names.driver_name(net)}, {len(loads(net))} loads{note}")
+                if entry["tie"] is not None:
+                    tie_name, tie_pin = entry["tie"]
                     driver = spare_names.driver_of(net) if net is not None else None
                     if driver is None or driver.getInst().getName() != f"{cluster['path']}.{tie_name}" \
                             or driver.getMTerm().getName() != tie_pin:
-                        miss("untied", f"{path}/{pin}")
-                elif signal and net is None:
+                        miss("used pin not on its tie" if entry["used"] else "untied", f"{path}/{pin}")
+                elif entry["used"] and entry["direction"] == "input":
+                    driver = spare_names.driver_of(net) if net is not None else None
+                    if net is None:
+                        miss("used pin unconnected", f"{path}/{pin}")
+                    elif driver is None and not net.getBTerms():
+                        miss("used pin undriven", f"{path}/{pin}")
+                    elif driver is not None and driver.getInst().getMaster().getName() in spare_names.TIES:
+                        miss("used pin tied", f"{path}/{pin} on {driver.getInst().getName()}")
+                elif entry["used"] and entry["direction"] == "output":
+                    if not loads(net):
+                        miss("used output drives nothing", f"{path}/{pin}")
+                elif entry["signal"] and entry["direction"] == "input" and net is None:
                     miss("unconnected", f"{path}/{pin}")
-                elif not signal and not is_flop and iterm is not None and iterm.isOutputSignal() and loads(net):
+                elif not is_flop and not entry["connection"] and iterm is not None and iterm.isOutputSignal() \
+                        and loads(net):
                     # a stitched flip-flop's Q drives the chain, so only the logic spares must drive nothing
                     miss("loaded", f"{path}/{pin}")
-        whole += found == len(cells)
-        cluster_counts.append(f"{cluster['name']} {found}/{len(cells)}")
+        whole += found == len(cluster["cells"])
+        cluster_counts.append(f"{cluster['name']} {found}/{len(cluster['cells'])}")
 
-    # revision cells
+    # revision cells: the tie that VALUE selects reaches the ring register, the other drives nothing
     revision_counts = []
     for revision in rtl["revisions"]:
         found = 0
         reached = []
-        for cell in rtl["revision_cells"]:
+        for cell in revision["cells"]:
             path = f"{revision['path']}.{cell['name']}"
             inst = block.findInst(path)
             if inst is None:
@@ -135,12 +155,12 @@ def main():
                 continue
             found += 1
             check_common(inst, path, [cell["master"]], placed)
-            for pin, signal in cell["pins"].items():
+            for pin in cell["pins"]:
                 iterm = inst.findITerm(pin)
                 net = iterm.getNet() if iterm is not None else None
-                if not signal:
+                if cell["name"] != revision["driving"]:
                     if loads(net):
-                        miss("loaded", f"{path}/{pin}")
+                        miss("revision tie loaded", f"{path}/{pin}")
                     continue
                 registers = ring_registers(net)
                 if not registers:
@@ -149,16 +169,20 @@ def main():
                     if not re.match(rf"{re.escape(rtl['ring_register'])}(\\?\[|\$|$)", register.getName()):
                         miss("revision net", f"{path}/{pin} reaches {register.getName()}")
                 reached += [f"{cell['name']}/{pin} to {register.getName()}" for register in registers]
-        revision_counts.append(f"{revision['name']} {found}/{len(rtl['revision_cells'])}"
+        revision_counts.append(f"{revision['name']} value {revision['value']} {found}/{len(revision['cells'])}"
                                f"{', ' if reached else ''}{', '.join(reached)}")
 
     # counts
-    expected = len(rtl["clusters"]) * len(cells) + len(rtl["revisions"]) * len(rtl["revision_cells"])
+    expected = sum(len(cluster["cells"]) for cluster in rtl["clusters"]) \
+        + sum(len(revision["cells"]) for revision in rtl["revisions"])
     present = expected - len(misses.get("absent", []))
     print(f"spare-count: {args.odb}")
     print(f"clusters whole {whole}/{len(rtl['clusters'])}: {', '.join(cluster_counts)}")
     for line in revision_counts:
         print(f"revision {line}")
+    print(f"used cells {used_count}")
+    for line in used_lines:
+        print(line)
     print(f"cells present {present}/{expected}, placement status "
           f"{', '.join(f'{status} {count}' for status, count in sorted(placed.items())) or 'none'}")
     if misses:
@@ -168,8 +192,9 @@ def main():
             print(f"MISS {kind} ({len(names)}): {' '.join(shown)}{more}")
         print(f"FAIL spare-count: {sum(len(names) for names in misses.values())} misses in {args.odb}")
         sys.exit(1)
-    print(f"PASS spare-count: {len(rtl['clusters'])} clusters of {len(cells)} cells and "
-          f"{len(rtl['revisions'])} revision cells whole, tied, placed and on VDD/VSS")
+    print(f"PASS spare-count: {len(rtl['clusters'])} clusters of {len(rtl['cluster_cells'])} cells and "
+          f"{len(rtl['revisions'])} revision cells whole, placed and on VDD/VSS, {used_count} used cells "
+          f"off their ties and every other spare tied")
 
 
 if __name__ == "__main__":
