@@ -82,16 +82,23 @@ $(ECO_RESULTS)/6_0_base.odb: $(CHECKS)/base_layers_rebuilt.txt
 	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
 	cp $(BASE_RESULTS)/6_final.odb $@
 
-# the change without routing, and the equivalence checks on it before it is routed
-eco-connect: $(ECO_RESULTS)/6_0_base.odb
+# the change without routing, and the equivalence checks on it against a fresh synthesis of
+# the RTL before the change is routed
+$(ECO_RESULTS)/6_0_connected.odb: $(ECO_RESULTS)/6_0_base.odb flow/eco/gate_low.tcl flow/eco/connect.tcl
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco/connect.tcl RUN_LOG_NAME_STEM=6_0_eco_connect
 
-eco-equiv: eco-connect synth
-	signoff run signoff/jinhua_corr.toml --only equiv,rtl -j $(NUM_CORES) -D final_odb=6_0_connected.odb \
-		--out build/signoff/eco_connected
+eco-connect: $(ECO_RESULTS)/6_0_connected.odb
 
-# the change routed, then the flow's final report and GDS on it
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_base.odb flow/eco/gate_low.tcl flow/eco/route.tcl
+$(CHECKS)/eco_connected.txt: $(ECO_RESULTS)/6_0_connected.odb | synth
+	signoff run signoff/jinhua_corr.toml --only equiv,rtl -j $(NUM_CORES) -D final_odb=6_0_connected.odb \
+		--out build/signoff/eco_connected >$@.log 2>&1; status=$$?; cat $@.log; \
+		grep -q '^PASS  equiv' $@.log && grep -q '^PASS  rtl' $@.log && [ $$status -eq 0 ] || exit 1; \
+		grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $@.log >$@
+
+eco-equiv: $(CHECKS)/eco_connected.txt
+
+# the change routed once the checks have passed, then the flow's final report and GDS on it
+$(ECO_RESULTS)/6_1_fill.odb: $(CHECKS)/eco_connected.txt flow/eco/gate_low.tcl flow/eco/route.tcl
 	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
@@ -169,9 +176,9 @@ spare-count:
 	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_count.py --odb $(or $(SPARE_ODB),$(FINAL_ODB))
 
 # clusters, spare cells by type, the cells in use and the spares left, and the farthest register
-# from an unused spare flip-flop of its clock, on the placed database unless SPARE_ODB is given
+# from an unused spare flip-flop of its clock, on the final database unless SPARE_ODB is given
 spare-report:
-	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_report.py --odb $(or $(SPARE_ODB),$(PLACED)) \
+	@openroad -threads 1 -no_init -python -no_splash -exit scripts/spare_report.py --odb $(or $(SPARE_ODB),$(FINAL_ODB)) \
 		--out $(CHECKS)/spare_report.txt
 
 # a checksum of each layer below Metal1 of the finished GDS, which a metal-only change must keep

@@ -79,7 +79,7 @@ Checks
        used cell with the net, driver and load count of each pin.
        ``make floorplan`` runs it on ``2_floorplan.odb``.
    * - ``spare-report``
-     - On ``SPARE_ODB`` (by default ``3_place.odb``) each register's clock
+     - On ``SPARE_ODB`` (by default ``FINAL_ODB``) each register's clock
        is traced back through buffers, inverters and clock gates to its
        source. Every register must lie within 200 um, straight line between
        cell centres, of an unused spare flip-flop on the same clock, with
@@ -89,10 +89,11 @@ Checks
        places and used cells, the cells by type, each used cell with the
        net on each of its pins, the spares left of each kind in each
        cluster as unused of held, and the farthest register of each clock
-       with its straight-line and Manhattan distances. On the placed
-       database the used cells' pins are still on their ties, and with
-       ``SPARE_ODB`` set to the final database the report shows the nets
-       of the change.
+       with its straight-line and Manhattan distances. The final database
+       of release 1.4 has release 1.3's placement, so the distances are
+       those of the base, and the report shows the nets of the change. On
+       release 1.3's placed database the used cells' pins are still on
+       their ties.
    * - ``bench-cycles``
      - The testbench's workload run, built with Verilator. The tap register
        to bank write must take at most 6 cycles on each of the eight banks,

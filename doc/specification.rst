@@ -1044,9 +1044,12 @@ buffers, and placement removes buffers again. Synthesis therefore keeps
 each spare and revision cell (``keep``), and the floorplan step marks all
 of them dont_touch before those repairs (``flow/hooks/spare_keep.tcl``).
 Scan replacement must delete and recreate the spare flip-flops, so it
-clears their dont_touch first. Once stitched their Q drives the chain, and
+clears their dont_touch first. It also clears the flag on every spare
+logic cell whose output has a load, because the placement repair stops
+(RSZ-3006) on a net that it must buffer when one of its loads is
+dont_touch. Once stitched their Q drives the chain, and
 the clock tree builder can connect their clock pins. The 52 tie nets of the
-clusters are dont_touch, since each drives 13 or 14 pins, over the Liberty
+clusters are dont_touch, since each drives up to 15 pins, over the Liberty
 fanout limit of 8, and a repair that split one would move tied pins to new
 tie cells. ``global_connect`` passes over dont_touch cells, so the supply
 step clears the flag, connects VDD and VSS, and sets it again. The spare
