@@ -29,6 +29,33 @@ def io_models(source, path):
         out.write("".join(parts))
 
 
+# the flip-flop of the spare clusters as a process. verilator builds the kit's model, an
+# edge-sensitive primitive behind timing checks, without error, but its Q never follows D,
+# so the gate_low and configured registers of revision 1 stay at reset
+FLOP_MODEL = """module sg13g2_dfrbp_1 (Q, Q_N, CLK, D, RESET_B);
+  output reg Q;
+  output Q_N;
+  input CLK, D, RESET_B;
+  always @(posedge CLK or negedge RESET_B) Q <= RESET_B ? D : 1'b0;
+  assign Q_N = ~Q;
+endmodule
+"""
+
+
+def cell_models(source, path):
+    with open(source) as models:
+        parts = re.split(r"(?=^module )", models.read(), flags=re.M)
+    replaced = 0
+    for index, part in enumerate(parts):
+        if part.startswith("module sg13g2_dfrbp_1 "):
+            parts[index] = FLOP_MODEL + part[part.index("endmodule") + len("endmodule"):]
+            replaced += 1
+    if replaced != 1:
+        finish(False, f"{source}: {replaced} models of sg13g2_dfrbp_1, not one")
+    with open(path, "w") as out:
+        out.write("".join(parts))
+
+
 def run_workload(out):
     with open(os.path.join(ROOT, "design.json")) as design:
         settings = json.load(design)
@@ -45,6 +72,8 @@ def run_workload(out):
     os.makedirs(out, exist_ok=True)
     pads = os.path.join(out, "sg13g2_io.v")
     io_models(io, pads)
+    cells[1:] = [os.path.join(out, "sg13g2_stdcell.v")]
+    cell_models(os.path.join(pdk, "sg13g2_stdcell/verilog/sg13g2_stdcell.v"), cells[1])
     # icarus reads neither the bench nor its sram models, so the workload is built with verilator, without
     # optimization because that builds in about a minute where -O1 took seven and the run takes 13 s
     build_log = os.path.join(out, "build.log")

@@ -5,12 +5,14 @@ module xcheck_tb;
   localparam real PERIOD = 7.352;
   localparam real RING_PERIOD = 100.0;
   localparam int RESET_CYCLES = 20;
+  localparam logic [31:0] RESET_WORD = 32'h0001_FFFF;
 
   logic clk;
   logic ring_clk;
   logic rst_n;
   logic gate;
   logic ring_din;
+  logic ring_load = 1'b0;
   logic [15:0] pulse;
   wire ring_dout;
   wire [7:0] rd_data;
@@ -26,7 +28,7 @@ module xcheck_tb;
     .gate(gate),
     .ring_clk(ring_clk),
     .ring_din(ring_din),
-    .ring_load(1'b0),
+    .ring_load(ring_load),
     .ring_dout(ring_dout),
     .rd_data(rd_data),
     .rd_valid(rd_valid),
@@ -75,8 +77,19 @@ module xcheck_tb;
     end
   end
 
-  // ring data changes away from the ring clock's rising edge
-  always @(negedge ring_clk) ring_din = next_random() % 2;
+  // ring data changes away from the ring clock's rising edge. revision 1 ignores GATE until
+  // a configuration word is applied, so the reset values are shifted in and loaded once the
+  // ring has left reset, and random data follows
+  int ring_step = -4;
+  always @(negedge ring_clk) begin
+    ring_load = 1'b0;
+    ring_din = next_random() % 2;
+    if (rst_n === 1'b1 && ring_step < 33) begin
+      if (ring_step >= 0 && ring_step < 32) ring_din = RESET_WORD[ring_step];
+      ring_load = ring_step == 32;
+      ring_step++;
+    end
+  end
 
   // pulse levels hold 20 ns at least, more than the 16 ns that the pins need
   initial begin
@@ -126,8 +139,8 @@ module xcheck_tb;
   initial begin
     random_state = 32'h2545_F491;
     cycles = 24000;
-    gate_from = 100;
-    gate_to = 700;
+    gate_from = 800;
+    gate_to = 1400;
     void'($value$plusargs("cycles=%d", cycles));
     cycle = 0;
     unknown = 0;
