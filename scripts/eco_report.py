@@ -1,6 +1,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 parser = argparse.ArgumentParser()
@@ -41,7 +42,34 @@ with open(arguments.base_layers) as source:
 if len(compared) != 1:
     fail(f"{arguments.base_layers} holds no comparison with release 1.3's checksums")
 
-lines = [changes, "", f"frozen check: {frozen.get('status')}"]
+# cells of the two databases as the frozen check wrote them: name, master and place, and
+# whether any pin is connected, since the check counts a cell only once a pin of it is
+frozen_folder = os.path.join(os.path.dirname(os.path.abspath(arguments.signoff)), "frozen")
+places = {}
+connected = {}
+for side in ("start", "final"):
+    table, netlist = os.path.join(frozen_folder, f"{side}.txt"), os.path.join(frozen_folder, f"{side}.v")
+    for path in (table, netlist):
+        if not os.path.isfile(path):
+            fail(f"{path} not found")
+    with open(table) as source:
+        places[side] = {fields[1]: tuple(fields[2:]) for fields in (line.split("\t") for line in source.read().splitlines())
+                        if fields[0] == "inst"}
+    with open(netlist) as source:
+        connected[side] = {name.replace("\\", "") for name, pins in
+                           re.findall(r"^\s*sg13g2_\w+\s+(\S+)\s*\((.*?)\);", source.read(), re.M | re.S)
+                           if re.search(r"\.\w+\(\s*\S", pins)}
+if not places["start"] or not places["final"]:
+    fail(f"no cells in {frozen_folder}")
+same = places["start"] == places["final"]
+newly = sorted(connected["final"] - connected["start"])
+freed = sorted(connected["start"] - connected["final"])
+
+lines = [changes, "", f"database cells: {len(places['start'])} in the start, {len(places['final'])} in the final, "
+         f"{'the same names, masters and places' if same else 'DIFFERENT names, masters or places'}",
+         f"cells with a connected pin only in the final: {' '.join(newly) or 'none'}",
+         f"cells with a connected pin only in the start: {' '.join(freed) or 'none'}",
+         "", f"frozen check: {frozen.get('status')}"]
 for item in frozen.get("items", []):
     lines.append(f"  {item.get('name'):<12} {item.get('status'):<5} {item.get('text', '')}")
 lines.append("frozen figures")
@@ -52,7 +80,7 @@ lines += ["", f"base layers: {compared[0].strip()}"]
 os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
 with open(arguments.out, "w") as table:
     table.write("\n".join(lines) + "\n")
-status = frozen.get("status") == "pass" and " differ" not in compared[0]
+status = frozen.get("status") == "pass" and " differ" not in compared[0] and same
 counts = ", ".join(f"{name} {figures[name]['value']}" for name in names)
 print(f"{'PASS' if status else 'FAIL'} eco-report: frozen {frozen.get('status')}, {counts}; "
       f"{compared[0].strip()}; written to {arguments.out}")
