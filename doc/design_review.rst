@@ -301,7 +301,7 @@ items R24 to R28.
      - Release 1.4. Bench runs of an active-low GATE from RST_N, of GATE
        before and after the first applied word, and of a core reset that
        keeps ``gate_low`` and ``configured``, on the RTL and both netlists
-       (RUN-FIGURE(bench run names)). Equivalence with the resynthesized
+       (runs ``gate`` and ``ring``, and ``gate_ignored`` without a word). Equivalence with the resynthesized
        RTL and the RTL check on the connected netlist before routing
        (``make eco-equiv``) and on the final netlist in sign-off.
    * - R21
@@ -357,7 +357,8 @@ items R24 to R28.
        every RST_N before GATE first rises, and the model and the expected
        start bins follow the rule. The tests so changed are named, and one
        run shows GATE ignored without an applied word.
-     - Bench on the RTL and both netlists, RUN-FIGURE(bench run names);
+     - Bench on the RTL and both netlists, every run applying the word
+       after each RST_N and ``gate_ignored`` applying none;
        sign-off's bench goals, and power and static drop from the workload
        with the word applied.
    * - R25
@@ -373,8 +374,8 @@ items R24 to R28.
        of ``gate_seen`` and stops unless GATE enters it at exactly one pin.
      - Equivalence with the resynthesized RTL and the RTL check on the
        connected netlist (``make eco-equiv``) and in sign-off; bench runs
-       that check the start bin for both polarities
-       (RUN-FIGURE(bench run names)).
+       that check the start bin for both polarities (runs ``gate`` and
+       ``ring``).
    * - R26
      - The accepted load and the load enable of ``channel_en`` exist only
        as active-low nets (a nand2 and a nand3 with their buffers). With the
@@ -388,8 +389,8 @@ items R24 to R28.
        stage finds each enable and the level at which the registers hold
        from the Liberty functions of their input cones.
      - Equivalence and the RTL check (``make eco-equiv``, sign-off); bench
-       runs of GATE before and after the first applied word
-       (RUN-FIGURE(bench run names)).
+       runs of GATE before and after the first applied word and of a load
+       refused while an update is pending (runs ``gate`` and ``ring``).
    * - R27
      - The used spare cells, their tie nets and the revision cells are
        dont_touch in the routed database, so moving a pin stops with
@@ -407,5 +408,4 @@ items R24 to R28.
      - Bit 4 stays the synchronized pin level, before ``gate_low`` and
        ``configured`` act.
      - The status word table of the Interface document; a bench run that
-       reads the status word on an active-low module
-       (RUN-FIGURE(bench run names)).
+       reads the status word on an active-low module (run ``gate``).

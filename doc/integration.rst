@@ -11,10 +11,10 @@ change of the metal layers alone on the base layers of release 1.3 (commit
 1b12813). It adds a GATE polarity option and holds GATE off after RST_N
 until the host has applied a configuration word (section Revision 1). The
 2,396 x 2,170 um die, the pads, the bonding plan and the pins are those of
-release 1.3. The measured figures in these notes come from run 62, a clean
-checkout of release 1.3 through ``make signoff``, ``make views`` and the
-release run, until release 1.4's run (RUN-FIGURE(release 1.4 run)) replaces
-them. Release 1.2 (commit 22157ee, 2,389 x 2,170 um), release
+release 1.3. The measured figures in these notes come from run 64, a clean
+checkout of release 1.4 (commit 1439bf2) through ``make signoff``, ``make
+views`` and the release run. Figures of the unchanged base layers (pads,
+bonding plan, floorplan) are run 62's, on the same layers. Release 1.2 (commit 22157ee, 2,389 x 2,170 um), release
 1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit 851819e,
 3,034 x 2,170 um) have their own notes at those commits. The west side, the supplies' voltages, the pins and
 the interface's timing are the same in every release.
@@ -71,11 +71,11 @@ The power is that of the final netlist at the typical corner (1.2 V, 25 C)
 with the activity of the testbench's sustained workload. The drop is static,
 with the seven VDD and seven VSS pads held at ideal supplies.
 
-.. list-table:: Power and static drop at the sustained workload, run 62 (commit 1b12813)
+.. list-table:: Power and static drop at the sustained workload, run 64 (commit 1439bf2)
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Figure (release 1.3, run 62: the same to 0.01 mW)
      - Release 1.2 (run 60)
    * - Total power
      - 72.15 mW
@@ -337,7 +337,9 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - 7.80 ns
      - 5.56 ns
 
-The figures are those of run 62's ``make signoff``.
+The figures are those of run 62's ``make signoff``. Release 1.4 keeps the
+readout's cells and wires, and run 64's pin delays (the Readout timing
+document) lie within 3 ps of run 62's.
 
 Test mode and scan
 ------------------

@@ -1543,28 +1543,33 @@ each new net at every corner.
 
    * - Figure
      - Release 1.3, run 62 (1b12813)
-     - Release 1.4
+     - Release 1.4, run 64 (1439bf2)
    * - Cells added, removed, moved and resized (frozen check)
      -
-     - RUN-FIGURE(frozen cell figures)
+     - 0 removed, 0 moved, 0 resized; 1 added in sign-off's count, the
+       revision tiehi whose output was open in the base (the same 62,621
+       cells at the same places)
    * - Nets rerouted (frozen check)
      -
-     - RUN-FIGURE(nets rerouted)
+     - 287 (the 20 changed nets and the neighbours that the router moved)
    * - Setup through the new nets, slow corner
      -
-     - RUN-FIGURE(eco-paths setup slack)
+     - +5.172 ns, GATE synchronizer into ``gate_seen``; +4.966 ns into
+       the core copy
    * - Hold through the new nets, fast corner
      -
-     - RUN-FIGURE(eco-paths hold slack)
+     - +0.418 ns, GATE synchronizer into ``gate_seen``; +0.263 ns
+       into the shadow copy, no delay cell
    * - Setup, worst of every mode and corner
      - +0.110 ns
-     - RUN-FIGURE(setup slack)
+     - +0.110 ns
    * - Hold, worst of every mode and corner
      - +0.069 ns
-     - RUN-FIGURE(hold slack)
+     - +0.070 ns
    * - Power at the sustained workload
      - 72.15 mW
-     - RUN-FIGURE(power)
+     - 72.15 mW
    * - Run time of ``make base`` and of the ECO stage
      - 64 minutes to the GDS
-     - RUN-FIGURE(run time)
+     - 65 minutes to the rebuilt GDS, 3 minutes of checksums, 10
+       minutes for the change to the finished GDS

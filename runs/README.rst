@@ -493,6 +493,26 @@ decided something is in this folder, named by its run number.
      - 0 markers
      - 2.27
      - 0.520
+   * - 63
+     - main checkout, ef586f2 to 73afd7e: release 1.3 rebuilt from 1b12813 and the change of release 1.4 on it
+     - sign-off
+     - +0.110 at sign-off
+     - 0
+     - +0.070 at sign-off
+     - 0
+     - 0 markers
+     - 2.28
+     - 0.520
+   * - 64
+     - clean checkout of 1439bf2, release 1.4
+     - sign-off, release run
+     - +0.110 at sign-off
+     - 0
+     - +0.070 at sign-off
+     - 0
+     - 0 markers
+     - 2.28
+     - 0.520
 
 Records
 -------
@@ -602,3 +622,15 @@ Records
   routing tool row alone: setup +0.110 ns, hold +0.069 ns, SRAM inputs at
   least +0.069 ns, 72.15 mW, die 5,199,320 um2, with the base-layer
   checksums and the before-and-after table against release 1.2.
+- `Run 63 <063-release-1.4-eco.rst>`_: the change of release 1.4 on release
+  1.3 rebuilt from its commit. The ECO stage found both load enables and
+  the GATE input of ``gate_seen``'s hold logic by query, ``equiv`` and
+  ``rtl`` passed on the connected netlist before routing, and the router
+  cleared its 432 first markers; two own checks' benches needed revision 1's
+  configuration word and a flip-flop model, and were fixed.
+- `Run 64 <064-release-1.4.rst>`_: release 1.4, commit 1439bf2. A clean
+  checkout through ``make signoff`` (114 minutes, the rebuild of release 1.3
+  included) ends with ``SIGNOFF OPEN`` on the routing tool row alone, the
+  frozen check passed, and the base-layer checksums of the rebuilt base and
+  of release 1.4 equal release 1.3's. The before-and-after table against
+  release 1.3 and the ECO report (``064-eco-report.txt``) are there.

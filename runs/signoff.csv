@@ -7,13 +7,13 @@ jinhua_corr,bench_workload_to_ns,480030
 jinhua_corr,cell_area_um2,544151
 jinhua_corr,core_area_um2,2.27974e+06
 jinhua_corr,die_area_um2,5.19932e+06
-jinhua_corr,excepted_endpoints,284
+jinhua_corr,excepted_endpoints,288
 jinhua_corr,exceptions,14
-jinhua_corr,hold_slack_ns,0.069484
+jinhua_corr,hold_slack_ns,0.069584
 jinhua_corr,max_delays_ns,7
 jinhua_corr,period_ns,7.352
-jinhua_corr,power_mw,72.1532
-jinhua_corr,setup_slack_ns,0.110226
-jinhua_corr,synth_cells,22757
-jinhua_corr,timed_endpoints,20601
-jinhua_corr,wire_length_um,1.83568e+06
+jinhua_corr,power_mw,72.154
+jinhua_corr,setup_slack_ns,0.110057
+jinhua_corr,synth_cells,23111
+jinhua_corr,timed_endpoints,20607
+jinhua_corr,wire_length_um,1.83661e+06
