@@ -421,13 +421,13 @@ Known weaknesses
 ----------------
 
 None of these fails a check. The chip is not signed off. The sign-off run
-of run 62 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
+of run 64 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
 signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
 and the project's own floorplan check stands in for it. The release run of
-run 62 ended with ``SIGNOFF FAIL`` (29 passed) on the same item, because a release run
-admits no open item.
+run 64 ended with ``SIGNOFF FAIL`` (30 passed) on the same item, because a
+release run admits no open item.
 
-.. list-table:: Known weaknesses, run 62 (commit 1b12813)
+.. list-table:: Known weaknesses, runs 62 and 64
    :header-rows: 1
    :widths: 30 25 45
 
@@ -466,6 +466,19 @@ admits no open item.
        the difference at about 20 ps of hold requirement, within the
        constraints' 0.05 ns hold uncertainty, which is counted before that
        slack.
+   * - One added cell in sign-off's frozen figures (release 1.4)
+     - ``cells_added`` 1: ``u_core.u_ring.u_revision0.u_tiehi``
+     - The frozen check counts a cell only once a pin of it is connected,
+       and the revision tiehi's output was open in release 1.3. Both
+       databases hold the same 62,621 cells with the same names, masters
+       and places (``runs/064-eco-report.txt``), and the placement and
+       base-layer items pass.
+   * - Spares left beside the ring after release 1.4
+     - cluster cfg0 has no free flip-flop or mux2, cfg1 no xor2, and the
+       ring cluster one flip-flop and one mux2
+     - A second change of the configuration word can still use the ring
+       flip-flop and the two ``clk`` flip-flops of cfg1, three mux2 and two
+       xor2 in these clusters, and cluster gap1 about 80 um south of cfg0.
    * - The sign-off DRC treats the kit's pad cells as black boxes
      - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
        Pad.fR_TM2), noted and not counted
@@ -483,8 +496,8 @@ admits no open item.
        clock-to-pad delays, which is one of the hand-off views, and their
        margins under Readout receiver.
    * - Mutants that survive the testbench
-     - 3 of 30: two equivalent at the pins, one a lost carry term that the
-       workload does not reach
+     - 3 of 30 in release 1.3 (2 of 30 in release 1.4, run 64): equivalent
+       at the pins, or a lost carry term that the workload does not reach
      - ``test_mode`` stuck at 0 at the B input of ``u_core.u_scan_out_gate0``,
        whose A input is tied low until the flow stitches the chain, and
        ``u_core.u_schedule.hist_lag`` without reset, which is cleared at slot

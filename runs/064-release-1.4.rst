@@ -32,7 +32,15 @@ Verdicts as they stand:
 - ``make views``: 13 views, with ``doc/readout_timing.rst``.
 - ``make eco-paths`` (commit 5724827, on this run's views): the table below.
 - ``signoff run signoff/jinhua_corr.toml --release -j 6 --out
-  build/signoff/release``: RELEASE-VERDICT
+  build/signoff/release`` (20 minutes, from a second clone of 1439bf2 on
+  the same build folder, with this run's ``runs/signoff.csv``):
+  ``SIGNOFF FAIL``, 30 checks passed, failed on the routing item alone,
+  since a release run admits no pending row, as in releases 1.0 to 1.3.
+  Its ``record`` item compared 20 of 20 figures with ``runs/signoff.csv``.
+- ``.ci/run`` on a clean clone of 0bd9f60 (this record's first commit,
+  docs and records only after 1439bf2) with an empty HOME,
+  ``CI_FUNCTION_JOBS=4 CI_FLOW_CORES=2``, beside the release run: 4 steps
+  passed in 655 s.
 
 The change
 ----------
