@@ -191,3 +191,10 @@ Not run or open
 - The fresh synthesis of release 1.4 was taken through CI's flow to global
   placement (``make ci-place``) and through ``equiv``, ``rtl`` and gate-level
   simulation, but not routed.
+- The floorplan script sizes the die from the netlist it is given. On the
+  fresh synthesis of release 1.4 (CI's ``make ci-place``) it derives a
+  2,400 um wide die and rewrites ``flow/floorplan.mk`` and
+  ``flow/pads/pad_placement.tcl``, which the seal ring and the floorplan
+  check of ``make signoff`` also read. A checkout that runs ``make ci-place``
+  before ``make signoff`` must restore both files first; run 64 did not run
+  it.
