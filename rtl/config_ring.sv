@@ -11,6 +11,7 @@ module config_ring (
   input  logic        integrating,
   input  logic        frame_busy,
   input  logic        gate_level,
+  input  logic        rd_div_high,
   input  logic [15:0] bin_number,
   output logic [15:0] channel_en,
   output logic        snap_en,
@@ -38,6 +39,7 @@ module config_ring (
 
   logic        update_toggle_sync;
   logic        update_seen;
+  logic        reset_word;
   logic        update_arrived;
   logic        update_ack;
   logic        word_done;
@@ -146,8 +148,11 @@ module config_ring (
   );
 
   // update into the core
-  assign update_arrived = update_toggle_sync != update_seen;
-  assign reset_start = update_arrived && shadow_core_reset && !test_mode;
+  // the datapath reset clears rd_clk at once, so a core_reset word waits for an edge at
+  // which rd_clk falls. taken while rd_clk rises, it would cut the high phase short.
+  assign reset_word = shadow_core_reset && !test_mode;
+  assign update_arrived = update_toggle_sync != update_seen && !(reset_word && !rd_div_high);
+  assign reset_start = update_arrived && reset_word;
 
   always_ff @(posedge clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin

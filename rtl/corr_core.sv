@@ -27,6 +27,7 @@ module corr_core #(
   logic                         core_reset_n;
   logic                         core_reset_req;
   logic                         ring_clk_mux;
+  logic                         rd_div_high;
 
   logic [15:0]                  channel_en;
   logic                         snap_en;
@@ -134,6 +135,7 @@ module corr_core #(
     .integrating,
     .frame_busy,
     .gate_level,
+    .rd_div_high,
     .bin_number(bin_number[15:0]),
     .channel_en,
     .snap_en,
@@ -272,6 +274,7 @@ module corr_core #(
     .clk,
     .rst_n(rst_core_n),
     .scan_en,
+    .test_mode,
     .snap_en,
     .bin_number,
     .integrating,
@@ -290,7 +293,8 @@ module corr_core #(
     .rd_data,
     .rd_valid,
     .rd_frame,
-    .rd_clk
+    .rd_clk,
+    .rd_div_high
   );
 
   // spare cell clusters for a change of metal layers only; the floorplan step places

@@ -5,6 +5,7 @@ module readout #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
+  input  logic                   test_mode,
   input  logic                   snap_en,
   input  logic [31:0]            bin_number,
   input  logic                   integrating,
@@ -23,7 +24,8 @@ module readout #(
   output logic [7:0]             rd_data,
   output logic                   rd_valid,
   output logic                   rd_frame,
-  output logic                   rd_clk
+  output logic                   rd_clk,
+  output logic                   rd_div_high
 );
 
   localparam int LAST_ADDRESS = 127 + 15 * CROSS_LAGS;
@@ -89,6 +91,8 @@ module readout #(
 
   logic                          divider_q;
   logic                          rd_div;
+  logic                          rd_div_n;
+  logic [1:0]                    output_clk;
   logic                          load_edge;
   logic [7:0]                    stage_data;
   logic                          stage_valid;
@@ -366,15 +370,39 @@ module readout #(
   );
 
   assign rd_clk = rd_div;
+  assign rd_div_high = divider_q;
 
-  // output registers change half an rd_clk period before the receiver samples
-  always_ff @(negedge rd_div or negedge rst_n) begin
+  // output registers change half an rd_clk period before the receiver samples. in test
+  // mode they run on clk like every other scan flop, five on each mux for the fanout limit.
+  sg13g2_inv_2 u_rd_div_inv (
+    .A(rd_div),
+    .Y(rd_div_n)
+  );
+
+  for (genvar half = 0; half < 2; half++) begin : g_output_clock
+    test_clock_mux u_output_clock (
+      .clk_func(rd_div_n),
+      .clk_test(clk),
+      .test_mode,
+      .clk_out(output_clk[half])
+    );
+  end
+
+  always_ff @(posedge output_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      rd_data <= 8'd0;
+      rd_data[4:0] <= 5'd0;
+    end else begin
+      rd_data[4:0] <= stage_data[4:0];
+    end
+  end
+
+  always_ff @(posedge output_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data[7:5] <= 3'd0;
       rd_valid <= 1'b0;
       rd_frame <= 1'b0;
     end else begin
-      rd_data <= stage_data;
+      rd_data[7:5] <= stage_data[7:5];
       rd_valid <= stage_valid;
       rd_frame <= stage_frame;
     end
