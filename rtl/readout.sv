@@ -379,14 +379,19 @@ module readout #(
     .Y(rd_div_n)
   );
 
-  for (genvar half = 0; half < 2; half++) begin : g_output_clock
-    test_clock_mux u_output_clock (
-      .clk_func(rd_div_n),
-      .clk_test(clk),
-      .test_mode,
-      .clk_out(output_clk[half])
-    );
-  end
+  test_clock_mux u_output_clock0 (
+    .clk_func(rd_div_n),
+    .clk_test(clk),
+    .test_mode,
+    .clk_out(output_clk[0])
+  );
+
+  test_clock_mux u_output_clock1 (
+    .clk_func(rd_div_n),
+    .clk_test(clk),
+    .test_mode,
+    .clk_out(output_clk[1])
+  );
 
   always_ff @(posedge output_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
