@@ -62,8 +62,8 @@ module config_ring (
   assign status_word = {status_copy[26:3], revision, status_copy[2:0], refuse, core_in_reset_seen};
 
   // revision number, status bits 7:5, changed by metal alone
-  revision_cell #(.VALUE(1'b1)) u_revision0 (.value(revision[0]));
-  revision_cell #(.VALUE(1'b0)) u_revision1 (.value(revision[1]));
+  revision_cell #(.VALUE(1'b0)) u_revision0 (.value(revision[0]));
+  revision_cell #(.VALUE(1'b1)) u_revision1 (.value(revision[1]));
   revision_cell #(.VALUE(1'b0)) u_revision2 (.value(revision[2]));
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin

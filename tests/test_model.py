@@ -536,11 +536,11 @@ def test_chip_reset_clears_configuration():
 
 
 def test_status_word():
-    assert model.REVISION == 1
+    assert model.REVISION == 2
     word = model.status_word(False, False, True, False, True, 0x1FE, 0x12345)
-    assert word == 0x2345FE34
-    assert word >> 5 & 7 == 1
-    assert model.status_word(True, True, False, False, False, 0, 0) == 0x00000023
+    assert word == 0x2345FE54
+    assert word >> 5 & 7 == 2
+    assert model.status_word(True, True, False, False, False, 0, 0) == 0x00000043
     assert model.config_word(0xFFFF, True, False, True) == 0x0005FFFF
 
 
