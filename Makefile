@@ -12,18 +12,6 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/jinhua_corr/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/jinhua_corr/base
 CHECKS = $(CURDIR)/build/checks
 
-# release 1.4 is a change of metal layers on release 1.3's routed database, which is
-# rebuilt from its own commit with that commit's flow and thread count
-BASE_COMMIT = 1b12813
-BASE_CORES = 8
-BASE_HOME = $(CURDIR)/build/base-1.3
-BASE_RESULTS = $(BASE_HOME)/source/build/flow/results/ihp-sg13g2/jinhua_corr/base
-BASE_GDS = $(BASE_RESULTS)/jinhua_corr.gds
-BASE_LAYERS = runs/062-base-layers.txt
-ECO = $(ORFS) FLOW_VARIANT=eco
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/jinhua_corr/eco
-ECO_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/jinhua_corr/eco
-
 OPENROAD ?= openroad -threads $(NUM_CORES)
 LAYER = $(word 2,$(shell $(ORFS) print-$(1) 2>/dev/null | grep '^$(1):'))
 
@@ -32,7 +20,7 @@ LAYER = $(word 2,$(shell $(ORFS) print-$(1) 2>/dev/null | grep '^$(1):'))
 ci:
 	bash scripts/ci.sh
 
-.PHONY: ci synth floorplan-size floorplan place cts route fresh-final base eco-connect eco-equiv eco-paths eco-report final gds ci-place check-floorplan place-report \
+.PHONY: ci synth floorplan-size floorplan place cts route final gds ci-place check-floorplan place-report \
 	own-checks scan-sim xcheck pads-check spare-count spare-report base-checksums bonding bench-cycles gate-duty power-groups gate-report pad-cell-drc signoff top-layer-listing views picture \
 	route-demand
 
@@ -60,55 +48,12 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# the flow from the RTL to a routed chip, which is not release 1.4's layout
-fresh-final: route
+final: route
 	$(ORFS) finish
 
-# release 1.3's base layers, and the checksums of the rebuilt GDS against release 1.3's
-base: $(CHECKS)/base_layers_rebuilt.txt
-
-$(BASE_GDS):
-	rm -rf $(BASE_HOME)
-	mkdir -p $(BASE_HOME)/source
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_HOME)/source
-	cd $(BASE_HOME)/source && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) gds NUM_CORES=$(BASE_CORES) \
-		>$(BASE_HOME)/gds.log 2>&1 || { tail -n 40 $(BASE_HOME)/gds.log; exit 1; }
-
-$(CHECKS)/base_layers_rebuilt.txt: $(BASE_GDS) $(BASE_LAYERS)
-	$(PYTHON) scripts/base_layer_checksums.py --gds $< --out $@ --expect $(BASE_LAYERS) || { rm -f $@; exit 1; }
-
-$(ECO_RESULTS)/6_0_base.odb: $(CHECKS)/base_layers_rebuilt.txt
-	mkdir -p $(ECO_RESULTS)
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_base.sdc
-	cp $(BASE_RESULTS)/6_final.odb $@
-
-# the change without routing, and the equivalence checks on it against a fresh synthesis of
-# the RTL before the change is routed
-$(ECO_RESULTS)/6_0_connected.odb: $(ECO_RESULTS)/6_0_base.odb flow/eco/gate_low.tcl flow/eco/connect.tcl
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco/connect.tcl RUN_LOG_NAME_STEM=6_0_eco_connect
-
-eco-connect: $(ECO_RESULTS)/6_0_connected.odb
-
-$(CHECKS)/eco_connected.txt: $(ECO_RESULTS)/6_0_connected.odb | synth
-	signoff run signoff/jinhua_corr.toml --only equiv,rtl -j $(NUM_CORES) -D final_odb=6_0_connected.odb \
-		--out build/signoff/eco_connected >$@.log 2>&1; status=$$?; cat $@.log; \
-		grep -q '^PASS  equiv' $@.log && grep -q '^PASS  rtl' $@.log && [ $$status -eq 0 ] || exit 1; \
-		grep -E '^(PASS|FAIL|ERROR|SIGNOFF)' $@.log >$@
-
-eco-equiv: $(CHECKS)/eco_connected.txt
-
-# the change routed once the checks have passed, then the flow's final report and GDS on it
-$(ECO_RESULTS)/6_1_fill.odb: $(CHECKS)/eco_connected.txt flow/eco/gate_low.tcl flow/eco/route.tcl
-	$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco/route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO) do-6_report
-
-final: $(ECO_RESULTS)/6_final.odb
-
 # seal ring and fill go into the streamed chip's own top cell
-GDS_SOURCE ?= $(ECO_RESULTS)/6_final.gds
-GDS_FINISHED ?= $(ECO_RESULTS)/jinhua_corr.gds
+GDS_SOURCE ?= $(RESULTS)/6_final.gds
+GDS_FINISHED ?= $(RESULTS)/jinhua_corr.gds
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_AREA = $(shell sed -n 's/^export DIE_AREA = //p' flow/floorplan.mk)
 DIE_WIDTH = $(shell echo $(DIE_AREA) | awk '{print $$3 - $$1}')
@@ -116,8 +61,8 @@ DIE_HEIGHT = $(shell echo $(DIE_AREA) | awk '{print $$4 - $$2}')
 
 gds: $(GDS_FINISHED)
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO) do-gds
+$(RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory final
 
 # the kit's script hands its width to the PCell's Y length, so the die height goes there
 $(GDS_FINISHED): $(GDS_SOURCE) flow/gds/fill.py flow/floorplan.mk
@@ -134,13 +79,13 @@ ci-place: floorplan
 	$(ORFS) $(GLOBAL_PLACED)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ci_place_checks.tcl CI_ODB=$(notdir $(GLOBAL_PLACED))
 	test -f $(REPORTS)/ci_place.ok
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=global-placement FLOORPLAN_START=$(RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=global-placement
 
 # at global placement the checks that need legal positions or routes are listed as left
 FLOORPLAN_STAGE ?= routed
-FLOORPLAN_START ?= $(BASE_RESULTS)/2_floorplan.odb
-PLACED ?= $(BASE_RESULTS)/3_place.odb
-ROUTED ?= $(ECO_RESULTS)/6_final.odb
+FLOORPLAN_START ?= $(RESULTS)/2_floorplan.odb
+PLACED ?= $(RESULTS)/3_place.odb
+ROUTED ?= $(RESULTS)/6_final.odb
 check-floorplan:
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --start-odb $(FLOORPLAN_START) \
 		$(if $(filter global-placement,$(FLOORPLAN_STAGE)),--global-placement $(GLOBAL_PLACED),--odb $(PLACED) --routed-odb $(ROUTED)) \
@@ -151,7 +96,7 @@ OWN_CHECKS = pads-check check-floorplan spare-count spare-report xcheck bench-cy
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -s $$check || failed=1; done; exit $$failed
 
-FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_NETLIST ?= $(CHECKS)/jinhua_corr_final.v
 scan-sim:
 	@mkdir -p $(CHECKS)
@@ -184,7 +129,7 @@ spare-report:
 # a checksum of each layer below Metal1 of the finished GDS, which a metal-only change must keep
 GDS ?= $(GDS_FINISHED)
 base-checksums:
-	@$(PYTHON) scripts/base_layer_checksums.py --gds $(GDS) --out $(CHECKS)/base_layers.txt --expect $(BASE_LAYERS)
+	@$(PYTHON) scripts/base_layer_checksums.py --gds $(GDS) --out $(CHECKS)/base_layers.txt
 
 # bond pad centres for the package and the bonding diagram, from the routed database
 BONDING = $(CURDIR)/build/bonding
@@ -234,18 +179,11 @@ route-demand:
 # the base layers' checksums of the finished GDS are written for a later metal-only change
 SIGNOFF_OUT ?= build/signoff/jinhua_corr
 SIGNOFF_FLAGS ?= --record
-signoff: gds synth
+signoff: gds
 	signoff run signoff/jinhua_corr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); status=$$?; \
 		$(MAKE) --no-print-directory own-checks || status=1; \
 		$(MAKE) --no-print-directory top-layer-listing || status=1; \
-		$(MAKE) --no-print-directory base-checksums || status=1; \
-		$(MAKE) --no-print-directory eco-report || status=1; exit $$status
-
-# the moved pins, the spares used and left, the frozen figures and the base layers of release 1.4
-ECO_REPORT ?= $(CHECKS)/eco_report.txt
-eco-report:
-	@$(PYTHON) scripts/eco_report.py --changes $(ECO_REPORTS)/6_0_eco_changes.txt --signoff $(SIGNOFF_OUT)/report.json \
-		--base-layers $(CHECKS)/base_layers.txt --out $(ECO_REPORT)
+		$(MAKE) --no-print-directory base-checksums || status=1; exit $$status
 
 # the routing item top_layer against the signal pads' bond pads, from the whole run's report
 top-layer-listing: bonding
@@ -262,31 +200,19 @@ VIEW_SDC = $(CURDIR)/flow/constraints/func.sdc
 # the source of the figures in doc/readout_timing.rst
 VIEWS_SOURCE ?= the routed database of commit $(shell git rev-parse --short HEAD)
 views: gds
-	rm -rf $(VIEWS) $(ECO_REPORTS)/readout_*.tsv
+	rm -rf $(VIEWS) $(REPORTS)/readout_*.tsv
 	mkdir -p $(VIEWS)
-	VIEWS_DIR=$(VIEWS) $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views
+	VIEWS_DIR=$(VIEWS) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views
 	for corner in $(VIEW_CORNERS); do \
-		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(ECO) run \
+		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) $(ORFS) run \
 			RUN_SCRIPT=$(CURDIR)/scripts/write_model.tcl RUN_LOG_NAME_STEM=views_model_$$corner || exit 1; \
-		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) READOUT_TSV=$(ECO_REPORTS)/readout_$$corner.tsv $(ECO) run \
+		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) READOUT_TSV=$(REPORTS)/readout_$$corner.tsv $(ORFS) run \
 			RUN_SCRIPT=$(CURDIR)/scripts/readout_timing.tcl RUN_LOG_NAME_STEM=views_readout_$$corner || exit 1; \
 	done
 	$(PYTHON) scripts/readout_timing.py --source "$(VIEWS_SOURCE)" --out doc/readout_timing.rst \
-		$(foreach corner,$(VIEW_CORNERS),$(ECO_REPORTS)/readout_$(corner).tsv)
+		$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/readout_$(corner).tsv)
 	cp $(GDS_FINISHED) doc/readout_timing.rst flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
 	$(PYTHON) scripts/write_manifest.py --views $(VIEWS) --database $(FINAL_ODB) $(VIEW_FILES)
-
-# setup and hold through each net that release 1.4's change made, at every corner, on the
-# extraction of make views
-ECO_NETS = u_core.gate_active u_core.gate_low_next u_core.configured_next u_core.gate_low_shadow_next
-eco-paths:
-	mkdir -p $(CHECKS)
-	for corner in $(VIEW_CORNERS); do \
-		VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner VIEW_SDC=$(VIEW_SDC) ECO_NETS="$(ECO_NETS)" \
-			ECO_PATHS=$(CHECKS)/eco_paths_$$corner.tsv $(ECO) run RUN_SCRIPT=$(CURDIR)/scripts/eco_paths.tcl \
-			RUN_LOG_NAME_STEM=eco_paths_$$corner || exit 1; \
-	done
-	cat $(foreach corner,$(VIEW_CORNERS),$(CHECKS)/eco_paths_$(corner).tsv)
 
 # duty of each clock gate's enable over the workload run, from the RTL
 gate-duty:
@@ -313,9 +239,9 @@ GATE_ODB ?= $(FINAL_ODB)
 GATE_CORNER ?= slow
 gate-report:
 	GATE_ODB=$(GATE_ODB) GATE_SDC=$(CURDIR)/flow/constraints/func.sdc TIMING_CORNER=$(GATE_CORNER) \
-		GATE_REPORT=$(ECO_REPORTS)/gate_report_$(GATE_CORNER).txt $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/gate_report.tcl \
+		GATE_REPORT=$(REPORTS)/gate_report_$(GATE_CORNER).txt $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/gate_report.tcl \
 		RUN_LOG_NAME_STEM=gate_report
-	cat $(ECO_REPORTS)/gate_report_$(GATE_CORNER).txt
+	cat $(REPORTS)/gate_report_$(GATE_CORNER).txt
 
 # the picture of the finished chip in the README
 picture: gds

@@ -509,15 +509,15 @@ def reaches_pad(iterm, pad):
 
 
 def check_scan(block):
-    shift_flops = []
-    for inst in block.getInsts():
-        master = inst.getMaster().getName()
-        if master.startswith(FLOPS + SCAN_FLOPS):
-            source, _ = clock_source(block, inst.findITerm("CLK"), "u_pad_test_mode")
-            if source is not None and source.getName() == "u_pad_clk":
-                shift_flops.append(inst)
-    plain = [i.getName() for i in shift_flops if not i.getMaster().getName().startswith(SCAN_FLOPS)]
-    check(not plain, f"every flop on clk in shift mode is a scan flop ({len(plain)} plain{': ' + plain[0] if plain else ''})")
+    flops = [i for i in block.getInsts() if i.getMaster().getName().startswith(FLOPS + SCAN_FLOPS)]
+    off_clk = []
+    for inst in flops:
+        source, _ = clock_source(block, inst.findITerm("CLK"), "u_pad_test_mode")
+        if source is None or source.getName() != "u_pad_clk":
+            off_clk.append(inst.getName())
+    check(not off_clk, f"every flop takes clk in shift mode ({len(off_clk)} do not{': ' + off_clk[0] if off_clk else ''})")
+    plain = [i.getName() for i in flops if not i.getMaster().getName().startswith(SCAN_FLOPS)]
+    check(not plain, f"every flop is a scan flop ({len(plain)} plain{': ' + plain[0] if plain else ''})")
 
     chained = set()
     lengths = []
@@ -530,7 +530,7 @@ def check_scan(block):
         net = pad_in.findITerm("p2c").getNet()
         members = []
         ended = False
-        while len(members) <= len(shift_flops):
+        while len(members) <= len(flops):
             loads = sinks_through_buffers(net)
             scan_loads = [l for l in loads if l.getMTerm().getName() == "SCD"]
             if any(reaches_pad(l, pad_out) for l in loads):
@@ -553,8 +553,8 @@ def check_scan(block):
             enable = {buffered_source(m.findITerm("SCE")) for m in members}
             check(enable == {"u_pad_scan_en"}, f"scan chain {chain} enabled from scan_en (found {sorted(map(str, enable))})")
         lengths.append(len(members))
-    missing = [i.getName() for i in shift_flops if i.getName() not in chained]
-    check(not missing, f"every flop on clk in shift mode is in a chain ({len(missing)} left out{': ' + missing[0] if missing else ''})")
+    missing = [i.getName() for i in flops if i.getName() not in chained]
+    check(not missing, f"every flop is in a chain ({len(missing)} left out{': ' + missing[0] if missing else ''})")
     if len(lengths) == CHAINS:
         spread = max(lengths) - min(lengths)
         check(spread <= max(1, sum(lengths) // 100), f"chains balanced: {lengths}")

@@ -1,17 +1,13 @@
 include = "signoff/jinhua_corr.limits.toml"
 design = "design.json"
 
-# release 1.4 is release 1.3's routed database with a change of metal layers (the
-# flow variant eco), judged against a fresh synthesis of release 1.4's RTL. another
-# build with -D results=FOLDER, -D synthesis=FOLDER and -D base=FOLDER
+# another build with -D results=FOLDER
 [vars]
-results = "build/flow/results/ihp-sg13g2/jinhua_corr/eco"
-synthesis = "build/flow/results/ihp-sg13g2/jinhua_corr/base"
-base = "build/base-1.3/source/build/flow/results/ihp-sg13g2/jinhua_corr/base"
+results = "build/flow/results/ihp-sg13g2/jinhua_corr/base"
 final_odb = "6_final.odb"
 
 [files]
-synth = "$synthesis/1_2_yosys.v"
+synth = "$results/1_2_yosys.v"
 odb = "$results/$final_odb"
 gds = "$results/jinhua_corr.gds"
 
@@ -109,9 +105,3 @@ reason = "the status word holds still from the request toggle until the ring ack
 scheme = "synchroniser"
 from = ["u_core.u_reset_core.stage2"]
 reason = "the core datapath reset, which the ring shows as core_in_reset and uses to refuse updates, enters the ring domain through a two-flop synchronizer"
-
-# release 1.4 changes metal and via layers alone, on release 1.3's routed database
-# rebuilt from its commit (make base)
-[frozen]
-start = "$base/6_final.odb"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]

@@ -24,9 +24,10 @@ set_false_path -to [get_ports {rd_data[*] rd_valid rd_frame}]
 # the same mixing puts the slow corner's latency up to the divider into the fast
 # corner's rd_div edge, so hold into the output registers reads 2.6 ns short while
 # each corner alone needs 0.4 ns at most. their data and reset come from the clk
-# edge that also makes the falling rd_div edge. the flow's repair leaves them alone,
-# and delay cells sized in sessions of one corner go in after it (below).
-set_false_path -hold -to [all_registers -clock rd_div]
+# edge that also makes the falling rd_div edge. the flow's repair leaves the rd_div
+# checks alone, and delay cells sized in sessions of one corner go in after it (below).
+# the same registers on clk through their test clock muxes keep their hold repair.
+set_false_path -hold -to [get_clocks rd_div]
 
 # where a gated subtree's registers lie close together, the tree builder puts no
 # buffer on its upper levels, and the root buffer of each tap line gate drove 16
@@ -203,8 +204,9 @@ repair_timing_helper
 detailed_placement
 
 # readout output stage hold. each round writes the database and times the data and
-# reset pins of the rd_div registers in a child session for each corner and mode of
-# sign-off, and delay cells go in until every pin keeps the margin below. routing and
+# reset pins of the rd_div registers in a child session for each corner of the func
+# mode, and delay cells go in until every pin keeps the margin below. in shift these
+# registers run on clk and the flow's own repair covers them. routing and
 # extraction move these latencies after this step, and the route step's repair does
 # not see these pins because of the false path above.
 proc rd_hold_measure {script corners pins} {
@@ -213,7 +215,7 @@ proc rd_hold_measure {script corners pins} {
   set ::env(RD_HOLD_ODB) $stem.odb
   set ::env(RD_HOLD_TABLE) $stem.tsv
   set slacks [dict create]
-  foreach mode {func shift} {
+  foreach mode $::rd_hold_modes {
     foreach corner $corners {
       set ::env(RD_HOLD_CORNER) $corner
       set ::env(RD_HOLD_SDC) [file join [file dirname $::env(FLOW_SDC_FILE)] $mode.sdc]
@@ -240,10 +242,10 @@ proc rd_hold_measure {script corners pins} {
   return $slacks
 }
 
-# worst of the two modes at each corner
+# worst of the modes at each corner
 proc rd_hold_worst {slacks name corner} {
   lassign {1e9 1e9 1e9 {}} hold setup delay worst_mode
-  foreach mode {func shift} {
+  foreach mode $::rd_hold_modes {
     lassign [dict get $slacks $name $mode $corner] mode_hold mode_setup mode_delay
     if {$mode_hold < $hold} {
       set hold $mode_hold
@@ -260,6 +262,7 @@ set rd_hold_script [file join [file dirname [info script]] rd_hold_measure.tcl]
 # (runs 47 to 49), and the estimate after global route reads about 0.2 ns less on
 # some data pins at the fast corner
 set rd_hold_margin 0.2
+set ::rd_hold_modes {func}
 set rd_hold_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set rd_hold_pins [dict create]
 foreach register [all_registers -clock rd_div] {

@@ -28,7 +28,8 @@ set divider_buffer [$block findInst u_core.u_readout.u_rd_div_buf]
 set pad [$block findInst u_pad_rd_clk]
 set members [list [net_driver [[$divider_buffer findITerm A] getNet]] $divider_buffer]
 
-# the inverters of the falling-edge registers, the registers, and the delay chain to the pad
+# the inverter of the falling-edge registers, their test clock muxes, the registers, and
+# the delay chain to the pad
 set registers 0
 foreach inst [loads [[$divider_buffer findITerm X] getNet]] {
   while {$inst ne $pad && [$inst isDoNotTouch]} {
@@ -42,9 +43,15 @@ foreach inst [loads [[$divider_buffer findITerm X] getNet]] {
     utl::error FLW 62 "rd_div drives [$inst getName], neither an inverter nor the rd_clk branch"
   }
   lappend members $inst
-  foreach register [loads [[$inst findITerm Y] getNet]] {
-    lappend members $register
-    incr registers
+  foreach mux [loads [[$inst findITerm Y] getNet]] {
+    if {![string match sg13g2_mux2_* [[$mux getMaster] getName]]} {
+      utl::error FLW 62 "the rd_div inverter drives [$mux getName], not a test clock mux"
+    }
+    lappend members $mux
+    foreach register [loads [[$mux findITerm X] getNet]] {
+      lappend members $register
+      incr registers
+    }
   }
 }
 if {$registers != 10} {

@@ -19,8 +19,8 @@ if {[[$pad findITerm c2p] getNet] ne [[$divider_buffer findITerm X] getNet]} {
   utl::error FLW 61 "rd_clk is not driven from u_rd_div_buf"
 }
 
-# rd_* are timed against rd_clk at its pin, and their registers add an inverter
-# and clock-to-output that the forwarded branch lacks, while the 10 pF pads differ
+# rd_* are timed against rd_clk at its pin, and their registers add an inverter, a
+# test clock mux and clock-to-output that the forwarded branch lacks, while the 10 pF pads differ
 # by 5 % of 4 ns either way. delay cells ahead of the rd_clk pad move the sampling
 # edge later, so setup gains what hold loses, and hold has about 6 ns to give.
 lassign $::env(READOUT_REGION) x1 y1 x2 y2
