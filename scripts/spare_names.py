@@ -290,10 +290,10 @@ def driver_name(net):
 
 
 def clock_source(iterm):
-    """Walks a clock pin back through buffers, inverters and clock gates to its source.
+    """Walks a clock pin back through buffers, inverters and clock gates to its source in func.
 
-    Gives the source instance (the clock pad, a test clock mux, the divider's flip-flop)
-    or None where the net has no driving cell.
+    A test clock mux passes its functional input A0. Gives the source instance (a clock
+    pad or the divider's flip-flop) or None where the net has no driving cell.
     """
     for _ in range(64):
         net = iterm.getNet()
@@ -308,6 +308,8 @@ def clock_source(iterm):
             iterm = inst.findITerm("A")
         elif re.match(r"sg13g2_s?lgcp_", master):
             iterm = inst.findITerm("CLK")
+        elif re.match(r"sg13g2_mux2_", master):
+            iterm = inst.findITerm("A0")
         else:
             return inst
     return None

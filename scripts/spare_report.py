@@ -19,7 +19,7 @@ def centre(inst, dbu):
 
 
 def domain_name(source):
-    """A clock pad is named after its port, a test clock mux after the net that it drives."""
+    """A clock pad is named after its port."""
     for iterm in source.getITerms() if source.getMaster().getType().startswith("PAD") else []:
         net = iterm.getNet()
         if net is not None and net.getSigType() not in ("POWER", "GROUND") and net.getBTerms():
