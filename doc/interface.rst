@@ -6,9 +6,11 @@ a clock. The chip runs on CLK, takes its configuration over a ring shared by
 the chips of a detector module, and sends its results as a byte stream with a
 forwarded clock. Pin names are the port names of ``jinhua_corr``.
 
-This document gives revision 1 of the metal layers (release 1.4). Where
-revision 0 (releases 1.0 to 1.3) behaves differently, the difference is
-stated.
+This document gives revision 2 (release 1.5). Revision 1 (release 1.4)
+differs in the edge at which the core takes a ``core_reset`` word and in its
+scan chains, which leave out the ten readout output registers. Revision 0
+(releases 1.0 to 1.3) differs in these and also has neither ``gate_low`` nor
+the ``configured`` rule. Each difference is stated where it applies.
 
 Ports
 -----
@@ -125,7 +127,7 @@ the boundary after it issues that bin (specification, section Integration).
 A GATE pulse that rises and falls between two such samples is never seen.
 
 The level that the boundary samples is ``gate_active``. In revision 0 it is
-the synchronized GATE. In revision 1 it depends on two core registers,
+the synchronized GATE. From revision 1 on it depends on two core registers,
 ``gate_low`` (configuration word bit 18) and ``configured``, both cleared by
 RST_N alone.
 
@@ -154,8 +156,8 @@ reset keeps both. The boundary at that edge still samples the old
 ``gate_active``, and every later boundary samples the new one, so the
 change acts like a GATE edge in that cycle.
 
-In revision 1 the host must apply one configuration word after every RST_N
-before GATE counts, even a word that keeps every reset value. A step of
+From revision 1 on the host must apply one configuration word after every
+RST_N before GATE counts, even a word that keeps every reset value. A step of
 ``applied`` in a later status word shows that the core has taken it. Until
 then an active-low module, whose GATE rests high, starts no integration and
 no frame.
@@ -178,6 +180,17 @@ A load is refused while the ring sees the core datapath in reset (status
 bit ``core_in_reset``), and from an accepted load until the core's
 acknowledge of it has crossed back to the ring. A refused load changes
 nothing, and the status word that it loads has ``refused`` set.
+
+The core takes an accepted word at the third ``clk`` edge after the
+accepting ``ring_clk`` edge, or at the fourth when the first synchronizer
+stage resolves late. Outside test mode a ``core_reset`` word is taken there
+only if ``rd_clk`` falls at that edge. Otherwise it is held, neither taken
+nor acknowledged, for one more cycle, and taken at the next edge, where
+``rd_clk`` falls (edge R of the specification, section Latencies at the
+pins). The core acknowledges a word at the edge at which it takes it, or at
+edge B + 1 after a commanded reset. The ring accepts a load again from the
+third ``ring_clk`` edge after the acknowledge, or the fourth when its
+synchronizer resolves late.
 
 .. list-table:: Configuration word
    :header-rows: 1
@@ -232,7 +245,9 @@ nothing, and the status word that it loads has ``refused`` set.
    * - 2
      - ``integrating``
      - 0
-     - an integration runs
+     - an integration runs. Set at the boundary that starts the
+       integration and cleared at the first boundary at which no update
+       issues, before the drain and the frame request
    * - 3
      - ``frame_busy``
      - 0
@@ -245,9 +260,9 @@ nothing, and the status word that it loads has ``refused`` set.
        ``configured`` act
    * - 7:5
      - ``revision``
-     - 1
-     - revision of the metal layers: 1 in release 1.4, 0 in releases 1.0
-       to 1.3. The host reads it to know which rules apply
+     - 2
+     - revision number: 2 in release 1.5, 1 in release 1.4, 0 in releases
+       1.0 to 1.3. The host reads it to know which rules apply
    * - 15:8
      - ``applied``
      - 0
@@ -271,22 +286,28 @@ which neither shift nor load. The core leaves reset two ``clk`` cycles after
 RST_N rises, and its ready level then needs two more ``ring_clk`` edges to
 cross into the ring domain. With ``clk`` running, a load at the first or
 second edge after the ring leaves reset (the third or fourth after RST_N
-rises) is therefore refused and returns the status word 0x00000023
-(0x00000003 in revision 0). The fifth edge after RST_N rises is the first
-that can accept a load. A load at one of the first three edges after the
-ring leaves reset finds bits 2 to 31 as in the After reset column, and one
-at the next three edges finds the core as it was when RST_N was released.
+rises) is therefore refused and returns the status word 0x00000043
+(0x00000023 in revision 1, 0x00000003 in revision 0). The fifth edge after
+RST_N rises is the first that can accept a load. A load at one of the first
+three edges after the ring leaves reset finds bits 2 to 31 as in the After
+reset column, and one at the next three edges finds the core as it was when
+RST_N was released. In test mode the ring ignores no edge after RST_N,
+since its reset synchronizer passes RST_N straight through.
 
 Readout stream
 --------------
 
 ``rd_clk`` is ``clk`` divided by two and runs whenever the core datapath is
-out of reset. During a core reset it is held low, and its first rising edge
-comes at the first ``clk`` edge after the reset ends. ``rd_data``,
-``rd_valid`` and ``rd_frame`` change at falling edges of ``rd_clk``, and the
-receiver samples them at rising edges. A byte is transferred at every rising
-edge at which ``rd_valid`` is high. While ``rd_valid`` is low, ``rd_data``
-keeps its last value. A reset clears all three to 0.
+out of reset, high for one ``clk`` period and low for the next. During a
+reset it is held low, and its first rising edge after the reset is at edge
+B + 1 (specification, section Latencies at the pins). A commanded core
+reset starts at an edge at which ``rd_clk`` falls, so every high phase
+lasts one ``clk`` period, and only RST_N, which asserts asynchronously, can
+cut one short. ``rd_data``, ``rd_valid`` and ``rd_frame`` change at falling
+edges of ``rd_clk``, and the receiver samples them at rising edges. A byte
+is transferred at every rising edge at which ``rd_valid`` is high. While
+``rd_valid`` is low, ``rd_data`` keeps its last value. A reset clears all
+three to 0.
 
 The stream is a sequence of records, each opened by a marker byte. Records
 never interleave. ``rd_valid`` can be low between two bytes of a record, and
@@ -357,12 +378,12 @@ Requests that meet
    * - A full frame becomes ready while a snapshot record is being sent
      - The snapshot record is completed, then the frame is sent.
    * - An update of ``channel_en`` in the middle of a bin
-     - The new mask applies from the ``clk`` edge at which the core takes
-       the update. The open bin counts the rises of a changed channel
-       before that edge under the old mask and after it under the new one,
-       and later bins use the new mask throughout. Counts already in the
-       tap line and the history are kept, so lags that reach back across
-       the change mix both masks.
+     - The mask acts at the edge detector. A rise that the bin count takes
+       up to and including the ``clk`` edge at which the core takes the
+       update, three edges after the rise reaches the pin, counts under the
+       old mask, and a later one under the new mask. Later bins use the new
+       mask throughout. Counts already in the tap line and the history are
+       kept, so lags that reach back across the change mix both masks.
    * - An update of ``snap_en`` in the middle of a bin
      - The readout looks at ``snap_en`` only when no record is in progress.
        Clearing it lets a snapshot in progress complete and starts no new
@@ -392,19 +413,26 @@ Requests that meet
      - The core stays in reset. The ring refuses every load and shows
        ``core_in_reset``.
    * - A ``core_reset`` word
-     - The core datapath is reset as the specification lists under
-       Resets. ``rd_valid``, ``rd_frame`` and ``rd_data`` go to 0 at once and
-       ``rd_clk`` stops low. A record in progress is cut off and not resumed,
-       and an integration in progress ends without a frame. The
-       configuration, ``gate_low`` and ``configured`` included, the ring and
-       the crossings keep their state, and the word loads neither. The word
-       is acknowledged and counted in ``applied`` once the datapath has left
-       reset. In test mode the word is acknowledged and counted and does
-       nothing.
+     - The core takes the word at an edge R at which ``rd_clk`` falls
+       (section Configuration ring), and the core datapath is reset from R
+       as the specification lists under Resets. The byte sampled at the
+       rising edge before R is whole. ``rd_valid``, ``rd_frame`` and
+       ``rd_data`` go to 0 in the ``rd_clk`` low phase that starts at R,
+       ``rd_clk`` stays low through the reset, and its next rising edge, at
+       edge B + 1, finds ``rd_valid`` low. A record in progress is cut off
+       and not resumed, and an integration in progress ends without a
+       frame. The configuration, ``gate_low`` and ``configured`` included,
+       the ring and the crossings keep their state, and the word loads
+       neither. The word is acknowledged and counted in ``applied`` at edge
+       B + 1. In test mode the word is acknowledged at the edge at which the
+       core takes it, like any other word, counted, and does nothing. In
+       revision 1 and revision 0 the word is taken at the third or fourth
+       edge whatever ``rd_clk`` does, so a reset at an edge at which
+       ``rd_clk`` rises cuts that high phase short.
    * - A ring load at the first ``ring_clk`` edge after the ring leaves
        reset
      - Refused, as is one at the second edge, with the status word
-       0x00000023 (section Configuration ring).
+       0x00000043 (section Configuration ring).
    * - A ring load in the first ``ring_clk`` cycle after a core reset ends
      - Refused, with ``core_in_reset`` and ``refused`` set, until the
        acknowledge of the ``core_reset`` word has crossed back.
@@ -415,11 +443,11 @@ Requests that meet
    * - ``gate_active`` high in the first ``clk`` cycle after a reset ends
      - It is first seen high at the boundary that ends bin 0, so bin 1 is
        the start bin and bin 2 the first issue bin. Bin 0 is never a data
-       bin. In revision 1 this holds after a ``core_reset`` word that
+       bin. From revision 1 on this holds after a ``core_reset`` word that
        follows an applied word. After RST_N ``gate_active`` stays low until
        the first word has been applied.
    * - GATE at its active level before the first configuration word after
-       RST_N (revision 1)
+       RST_N (from revision 1 on)
      - Not seen. No integration starts, ``integrating`` stays 0 and status
        bit 4 shows the pin. The first boundary after the ``clk`` edge at
        which the core takes the word is the first that can see GATE, with
@@ -430,14 +458,13 @@ Requests that meet
        follows as after a GATE fall in that cycle.
    * - A ring load while the previous update is not acknowledged
      - Refused. The shifted word is replaced by the status word and must be
-       shifted in again. In revision 1 the refused word loads no
+       shifted in again. From revision 1 on the refused word loads no
        ``gate_low`` and does not set ``configured``.
    * - ``ring_load`` held high over several edges
      - The first edge applies the shifted word. The following edges are
-       refused and each loads the status word, until the acknowledge
-       returns. The next edge then applies the status word loaded at the
-       edge before as a configuration word, so its bits 15:0 become
-       ``channel_en``, bit 17, which is bit 1 of the bin number, can
-       reset the core, and in revision 1 bit 18, bit 2 of the bin number,
-       becomes ``gate_low``. ``ring_load`` must therefore be high for one
-       edge only.
+       refused and each loads the status word, until the acknowledge returns.
+       The next edge then applies the status word loaded at the edge before as
+       a configuration word, so its bits 15:0 become ``channel_en``, bit 17,
+       which is bit 1 of the bin number, can reset the core, and from revision
+       1 on bit 18, bit 2 of the bin number, becomes ``gate_low``.
+       ``ring_load`` must therefore be high for one edge only.
