@@ -14,13 +14,14 @@ Radio-Astronomy", 1998, section 3.1: every delayed value loads exactly one
 multiplier, and the top bits of every accumulator can be sampled while the
 correlator runs.
 
-The function was frozen at commit fe8cb70, and releases 1.0 to 1.3 keep it.
-This document describes release 1.4, revision 1 of the metal layers, which
-adds a GATE polarity bit and holds GATE off after RST_N until the first
-configuration word has been applied. Release 1.4 is made in the metal and
-via layers alone on the base layers of release 1.3 (section Metal-only
-change of release 1.4). Release 1.3's behaviour is called revision 0 where
-the two differ.
+The function was frozen at commit fe8cb70, and releases 1.0 to 1.3 keep it
+(revision 0). Revision 1 (release 1.4) adds a GATE polarity bit and holds
+GATE off after RST_N until the first configuration word has been applied.
+This document describes release 1.5, revision 2, a layout of every layer
+made from the RTL. It keeps the rules of revision 1, takes a ``core_reset``
+word only at an edge at which ``rd_clk`` falls, and holds the readout
+output registers in the scan chains. Revisions 0 and 1 are named where they
+differ.
 
 Sizes
 -----
@@ -295,7 +296,7 @@ Integration
 
 GATE is synchronized and sampled at bin boundaries only, so an integration is
 a whole number of bins. What the boundary samples is ``gate_active``: the
-synchronized GATE in revision 0, and in revision 1 ``configured`` and
+synchronized GATE in revision 0, and from revision 1 on ``configured`` and
 (synchronized GATE xor ``gate_low``), as the Interface document gives under
 Pulse and GATE inputs. In this section GATE means that level. A fine bin is a
 data bin when GATE was seen high at the boundary that began it, unless the
@@ -361,17 +362,23 @@ An accepted load copies the word into shadow registers on ``ring_clk`` and
 flips an update toggle. The toggle crosses into the core through a two-flop
 synchronizer, the core takes the shadow registers when it sees the change, and
 it acknowledges with a toggle back. A ``core_reset`` word is acknowledged only
-after the datapath has left the reset that the word started. The status fields
-of the core cross to the ring as a copy, by a request and acknowledge
+after the datapath has left the reset that the word started. Outside test
+mode the core takes a ``core_reset`` word only at an edge at which
+``rd_clk`` falls, and holds it one more cycle otherwise, because the
+datapath reset clears the divider and the output registers at once. Taken
+at an edge at which ``rd_clk`` rises, it would cut that high phase short
+and clear ``rd_*`` inside the receiver's window for that edge. The status
+fields of the core cross to the ring as a copy, by a request and acknowledge
 handshake of their own. The core's ready level (datapath out of reset)
 crosses through a third synchronizer, which RST_N clears to not ready. The
 ring refuses a load while an acknowledge is outstanding or the ready level is
 low, and the Interface document gives the resulting refusals edge by edge.
 
-Revision 1 adds three registers and the logic in front of the GATE sample,
-all built from spare cells (section Metal-only change of release 1.4).
+From revision 1 on, three registers and the logic in front of the GATE
+sample are built from nine spare cells of the three clusters beside the ring
+(section Spare cells and revision number).
 
-.. list-table:: Registers of revision 1
+.. list-table:: Registers of ``gate_low`` and ``configured``
    :header-rows: 1
    :widths: 18 22 34 26
 
@@ -398,10 +405,14 @@ all built from spare cells (section Metal-only change of release 1.4).
        at the bin boundary in place of the synchronized GATE
      - ``u_spare_cfg1.u_xor``, ``u_nand0`` and ``u_inv0``
 
-The shadow copy crosses into ``clk`` like the other shadow registers. It holds
-still from the accepted load until the acknowledge, and the core copies it
-only when the synchronized update toggle changes. Status bit 4 stays the
-synchronized pin level, since the host knows the polarity that it loaded.
+Each hold mux has the inverted load enable on its select, so it passes the
+register's own Q (A1) while no load is applied and the new value (A0) at a
+load. With the two inputs swapped, ``configured`` would be set at the first
+edge after RST_N without any load. The shadow copy crosses into ``clk``
+like the other shadow registers. It holds still from the accepted load until
+the acknowledge, and the core copies it only when the synchronized update
+toggle changes. Status bit 4 stays the synchronized pin level, since the
+host knows the polarity that it loaded.
 
 Resets
 ------
@@ -452,9 +463,13 @@ in the bin that begins at edge B and counts boundaries from there.
    * - Event
      - Result
    * - RST_N rises and is first sampled high at edge A
-     - B = A + 1
-   * - the ``core_reset`` command asserts the datapath reset at edge R
-     - B = R + 18
+     - B = A + 1, and B = A - 1 in test mode
+   * - the core takes a ``core_reset`` word at edge R, an edge at which
+       ``rd_clk`` falls (Interface document, section Configuration ring)
+     - the datapath reset asserts at R, and B = R + 18. ``rd_valid``,
+       ``rd_data`` and ``rd_frame`` go to 0 in the ``rd_clk`` low phase
+       that starts at R, ``rd_clk`` stays low through the reset, and its
+       next rising edge is at edge B + 1
    * - a rising pulse edge arrives in slot t of bin n
      - counted in bin n for t = 0 to 269, in bin n+1 for t = 270 or 271
    * - a GATE change arrives in slot t of bin n
@@ -466,6 +481,12 @@ in the bin that begins at edge B and counts boundaries from there.
    * - the boundary that ends bin m sees GATE low during an integration
      - bin m is the last data bin, and the readout is asked for the full
        frame in slot 6 of bin m+2
+   * - the full frame, with no record in progress
+     - its marker is on the pins from the edge that begins slot 12 of bin
+       m+2, six cycles after the request
+   * - the first snapshot of an integration, ``snap_en`` set
+     - its marker is on the pins from the edge that begins slot 4 of the
+       second issue bin
 
 Both inputs pass a two-flop synchronizer. A pulse is counted by an edge
 detector behind it, so the count includes it three edges after it arrives, and
@@ -473,10 +494,15 @@ the boundary edge hands the count to tap 0. The boundary that ends bin n is
 edge B + 272(n+1). When it starts an integration, bin n is the first data bin
 and the frame's start bin, and bin n+1 is the first issue bin. No boundary
 begins bin 0, so bin 0 is never a data bin, and GATE held high through a
-reset gives bin 1 as the first data bin. In revision 1 that holds through a
-commanded core reset. After RST_N ``gate_active`` is low until the core has
-taken the first configuration word, and the first boundary after that edge
-is the first that can see GATE high.
+reset gives bin 1 as the first data bin. From revision 1 on that holds
+through a commanded core reset. After RST_N ``gate_active`` is low until the
+core has taken the first configuration word, and the first boundary after
+that edge is the first that can see GATE high.
+
+The divider and the bin timer leave reset together, and a bin has an even
+number of cycles, so ``rd_clk`` rises at the edges that begin the odd slots
+of every bin and falls at those that begin the even slots, where ``rd_*``
+change.
 
 Modes
 -----
@@ -492,8 +518,11 @@ Modes
      - ``test_mode`` = 1, ``scan_en`` = 1, ``clk`` at 20 MHz, the ring domain
        clocked from ``clk`` through the test clock mux
 
-Two scan chains of about equal length cover every flop on ``clk`` in test
-mode. No chain ends on a synchronizer's first stage.
+Two scan chains of about equal length hold every flip-flop of the chip. In
+test mode every flip-flop is clocked by ``clk``, the ring registers through
+the ring's test clock mux and the ten readout output registers through
+their own two (section Clocks). No chain ends on a synchronizer's first
+stage.
 
 Units
 -----
@@ -540,7 +569,8 @@ Units
        channel N (lanes 4 to 7)
    * - ``readout``
      - ``u_readout``
-     - record sequencer, 16-byte FIFO, clock divider, output registers
+     - record sequencer, 16-byte FIFO, clock divider, output registers and
+       their test clock muxes
      - readout strip, with the output registers over the ``rd_clk`` pad
    * - ``config_ring``
      - ``u_ring``
@@ -552,7 +582,7 @@ Units
      - left to placement
 
 The SRAMs, synchronizers, reset synchronizers, clock gates and the test clock
-mux are used only through their wrappers (``acc_bank``, ``hist_ram``,
+muxes are used only through their wrappers (``acc_bank``, ``hist_ram``,
 ``sync_2ff``, ``reset_sync``, ``clock_gate``, ``test_clock_mux``). Each
 SRAM sits in its wrapper as ``u_sram``, with its BIST inputs tied off and
 its DLY inputs tied to 1.
@@ -611,22 +641,22 @@ corners of the placed macros in die coordinates.
      - above the readout strip
      - MX
      - north, channel S
-     - (400.32, 428.24), (1,278.61, 428.24)
+     - (400.32, 428.24), (1,296.37, 428.24)
    * - B2, B3
      - across channel S from B0, B1
      - R0
      - south, channel S
-     - (400.32, 686.41), (1,278.61, 686.41)
+     - (400.32, 686.84), (1,296.37, 686.84)
    * - B6, B7
      - back to back with B2, B3, 10 um from them
      - MX
      - north, channel N
-     - (400.32, 833.38), (1,278.61, 833.38)
+     - (400.32, 833.81), (1,296.37, 833.81)
    * - B4, B5
      - across channel N from B6, B7, up to the level of the notch
      - R0
      - south, channel N
-     - (400.32, 1,091.53), (1,278.61, 1,091.53)
+     - (400.32, 1,091.53), (1,296.37, 1,091.53)
    * - H0
      - west arm, back to back with B4, 10 um from it
      - MX
@@ -668,8 +698,9 @@ them, and every region's utilization is reported at placement.
    * - readout strip
      - along the south core edge, under the halo of B0 and B1, across the
        core width
-     - the readout, with its divider, output registers and ``rd_clk`` delay
-       cells in a box of six rows over the ``rd_clk`` pad
+     - the readout, with its divider, the divider's buffer and inverter,
+       the two test clock muxes, the output registers and the ``rd_clk``
+       delay cells in a box of six rows over the ``rd_clk`` pad
 
 H0 and H1 face each other across the hub, and the coarse engine sits between
 them. Each lane is placed along the pin edge of its bank, in channel S or
@@ -682,8 +713,8 @@ a net between the hub, the two channels and the readout strip passes the
 bank rows through the gap, over a bank, or through the margin between the
 core and the west or east pad cells. The gap carries the crossbar's operands
 and the lane controls from the hub to both channels, and the read data from
-the lanes to the readout. Outside the halos it is 135.46 um wide and has
-282 vertical tracks on each of Metal2 and Metal4 at the 0.48 um track
+the lanes to the readout. Outside the halos it is 153.22 um wide and has
+319 vertical tracks on each of Metal2 and Metal4 at the 0.48 um track
 pitch. At global route the nets across it took at most 176 Metal2 and 132
 Metal4 tracks of 276 in run 51, whose gap was 132.58 um wide outside the
 halos, and at most 76 Metal2 tracks of 356 in release 1.1 (run 36).
@@ -742,14 +773,14 @@ core ring crosses on TopMetal1 and TopMetal2 only. Like every asynchronous
 input they are held to the 7.0 ns bound given under Clocks.
 
 The readout pads lie around ``rd_clk`` in the middle of the south side. The
-``rd_clk`` pad (x = 1,102 to 1,182 um) faces the gap, through which the read
+``rd_clk`` pad (x = 1,111 to 1,191 um) faces the gap, through which the read
 data of both bank columns reach the readout strip, and the floorplan script
 fails when the pad's centre is more than one site pitch from the centre of
 the gap. Clock, reset, GATE and the ring pins are on the east side below the
 notch. The bank rows reach the east core edge, so the nets of the east pads
 enter the core through the east ends of the readout strip and the two
 channels, or cross the banks on Metal5. The empty sites of the east side
-(y = 1,342 to 1,677 um) and of the north side (x = 1,489 to 1,860 um) face
+(y = 1,342 to 1,677 um) and of the north side (x = 1,502 to 1,875 um) face
 the notch, and the test pins are on the north side west of the notch, facing
 the hub.
 
@@ -772,7 +803,7 @@ Clocks
      - pad CLK
      - 7.352 ns in ``func``, 50 ns in ``shift``
      - the core: datapath, SRAMs, readout sequencer and FIFO, the core side
-       of the ring crossings
+       of the ring crossings. In ``shift``, every register of the chip
    * - ``ring_clk``
      - pad RING_CLK, through the test clock mux
      - 100 ns, asynchronous to ``clk``
@@ -781,7 +812,8 @@ Clocks
      - output of ``u_readout.u_rd_div_buf`` (sg13g2_buf_2), the buffer
        after the divide-by-2 register
      - 14.704 ns
-     - readout output registers, on its falling edge
+     - readout output registers in ``func``, on its falling edge through
+       ``u_readout.u_rd_div_inv`` and the two test clock muxes
    * - ``rd_clk``
      - port ``rd_clk``, a copy of ``rd_div``
      - 14.704 ns
@@ -790,10 +822,15 @@ Clocks
 Every clock has a setup uncertainty of 0.22 ns and a hold uncertainty of
 0.05 ns, and every timing corner is derated by 5 % for on-chip variation.
 
-``clk`` reaches every register of the core without a mux, and in ``shift`` it
-is the scan clock. The test clock mux (``u_ring_clock.u_mux``,
-sg13g2_mux2_2) passes ``ring_clk`` in functional mode and ``clk`` in test
-mode, so the ring registers are scanned with the rest.
+``clk`` reaches every register of the core domain without a mux, and in
+``shift`` it is the scan clock of every register. Three test clock muxes
+(sg13g2_mux2_2) select ``clk`` in test mode. In functional mode
+``u_ring_clock.u_mux`` passes ``ring_clk`` to the ring registers, and
+``u_readout.u_output_clock0.u_mux`` (``rd_data[4:0]``) and
+``u_readout.u_output_clock1.u_mux`` (``rd_data[7:5]``, ``rd_valid``,
+``rd_frame``) pass the inverted ``rd_div`` to the readout output registers,
+five on each mux for the fanout limit. Scan replacement therefore makes
+every flip-flop of the chip a scan flip-flop.
 
 ``rd_div`` is declared on the output of the divider's buffer and not on the
 register, because the clock tree builder fails on a generated clock at a
@@ -801,22 +838,23 @@ register output. ``rd_clk`` is declared on the output port with ``rd_div``
 as its source, and the readout pins are timed against it. The output
 registers change on the falling edge of ``rd_div``, half an ``rd_clk``
 period before the rising edge at which the receiver samples, so no
-multicycle exception is needed. The divider, its buffer and the ten output
-registers are placed together over the ``rd_clk`` pad, and five delay cells
-(sg13g2_dlygate4sd3_1) on the branch to the ``rd_clk`` pad make up the
-output registers' clock-to-output delay, so the forwarded clock and the data
-leave through their pads together. In ``shift`` the divide-by-2 register is a
+multicycle exception is needed. The divider, its buffer and inverter, the
+two test clock muxes and the ten output registers are placed together over
+the ``rd_clk`` pad, and five delay cells (sg13g2_dlygate4sd3_1) on the
+branch to the ``rd_clk`` pad make up the inverter, mux and clock-to-output
+delay of the output registers, so the forwarded clock and the data leave
+through their pads together. In ``shift`` the divide-by-2 register is a
 scan cell that can change at any edge, so there ``rd_div`` is timed as
-``clk`` inverted.
+``clk`` inverted, and it clocks only the ``rd_clk`` pad.
 
 Each lane has its own clock gate (``u_gate.u_icg``, sg13g2_slgcp_1), enabled
 as described under Pipeline. The register groups that load rarely have clock
-gates of the same kind, described under Clock gates below. The clock gates, the test clock mux and the
-divider's buffer are instantiated kit cells. They are not marked
-dont_touch, because that stops the repair of the nets around them, so the
-placement checks hold the constraints that name the divider buffer's pin to
-an existing object. The five delay cells on the ``rd_clk`` branch are
-dont_touch.
+gates of the same kind, described under Clock gates below. The clock gates,
+the test clock muxes and the divider's buffer and inverter are instantiated
+kit cells. They are not marked dont_touch, because that stops the repair of
+the nets around them, so the placement checks hold the constraints that name
+the divider buffer's pin to an existing object. The five delay cells on the
+``rd_clk`` branch are dont_touch.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -952,7 +990,7 @@ cells on about 73 um of one row (276 um2 with the scan flip-flops).
 
    * - Cell
      - Count
-     - In the base layers
+     - Unused
    * - ``sg13g2_dfrbp_1``, replaced by ``sg13g2_sdfrbp_1`` in scan insertion
      - 2
      - clock on its region's ungated clock, reset on the reset of the
@@ -979,14 +1017,14 @@ cells on about 73 um of one row (276 um2 with the scan flip-flops).
      - 1 each
      - the cluster's own ties, 14 and 13 pins
 
-In the base layers no spare output drives anything. The cells are named in
-the RTL (``u_core.u_spare_<place>.u_nand0`` and so on), so both netlists and
-the layout carry the same names, and the equivalence checks and the RTL
-check match them by name. A cell put to use keeps its name. Parameters of
-the wrapper (``USE_DFF0``, ``USE_MUX0`` and so on) take the used cell's
-inputs from the wrapper's ports instead of the cluster's ties and bring its
-output out, and release 1.4 uses nine cells in this way (section Metal-only
-change of release 1.4).
+No unused spare output drives anything. The cells are named in the RTL
+(``u_core.u_spare_<place>.u_nand0`` and so on), so both netlists and the
+layout carry the same names, and the equivalence checks and the RTL check
+match them by name. A cell put to use keeps its name. Parameters of the
+wrapper (``USE_DFF0``, ``USE_MUX0`` and so on) take the used cell's inputs
+from the wrapper's ports instead of the cluster's ties and bring its output
+out. Nine cells are used in this way, for ``gate_low``, ``configured`` and
+``gate_active`` (section Configuration ring).
 
 .. list-table:: Places
    :header-rows: 1
@@ -1026,17 +1064,13 @@ placement and every repair leave it there. The places follow one rule:
 every register on ``clk`` lies within 200 um of a spare flip-flop on
 ``clk``, and every register on the ring clock within 200 um of one on the
 ring clock, by the straight-line distance between cell centres on the
-placed database. ``make spare-report`` measures it and also gives the
-Manhattan distance. On the placed database of run 62 the farthest register
-on ``clk`` is 169.3 um from a spare flip-flop (one of lane 4's product
-registers beside H0 at the west core edge) and the farthest on the ring
-clock 115.6 um. By Manhattan distance ten registers on ``clk`` lie more
-than 200 um away, at most 227.3 um. The readout's output stage on the divided clock
-(``rd_div``, 10 registers) has no spare, since a change there would also
-change the balanced readout timing. The three clusters beside the ring
-hold what a change of the configuration word needs: a ring flip-flop,
-four ``clk`` flip-flops that keep their state through a core reset, six
-muxes and three XORs.
+placed database. ``make spare-report`` measures it to the unused spare
+flip-flops and also gives the Manhattan distance. The readout's output
+stage on the divided clock (``rd_div``, 10 registers) has no spare, since a
+change there would also change the balanced readout timing. The three
+clusters beside the ring hold what a change of the configuration word
+needs: a ring flip-flop, four ``clk`` flip-flops that keep their state
+through a core reset, six muxes and three XORs.
 
 The stock floorplan step removes every cell whose output reaches nothing,
 replaces each tie cell by new ones named after its loads, and removes
@@ -1066,15 +1100,29 @@ own checks give the details). The structure check of sign-off needs no
 entry for the spares. Their unloaded outputs are not among the items that
 it judges (constant and unread ports, latches, loops and drivers).
 
-Status bits 7:5 are the revision number, 0 in the base layers of release 1.3
-and 1 in release 1.4. Each bit comes from a ``revision_cell``, an
-``sg13g2_tielo`` and an ``sg13g2_tiehi`` side by side. Its ``VALUE`` parameter
-selects the cell whose output drives the bit's net into the load mux of ring
-register ``ring_word[5 + i]``, and the other drives nothing. In the base
-layers every bit is on its tielo, and release 1.4 moves bit 0 to its tiehi in
-metal alone. Synthesis sees the cells as black boxes, so it cannot fold the
-constant into the ring register's logic. The six cells sit on the row above
-the ring's spare cluster, where placement draws the ring's status load.
+Status bits 7:5 are the revision number: 0 in releases 1.0 to 1.3, 1 in
+release 1.4 and 2 in release 1.5. Each bit comes from a ``revision_cell``,
+an ``sg13g2_tielo`` and an ``sg13g2_tiehi`` side by side. Its ``VALUE``
+parameter selects the cell whose output drives the bit's net into the load
+mux of ring register ``ring_word[5 + i]``, and the other drives nothing. In
+release 1.5 bit 1 (``u_ring.u_revision1``) is on its tiehi and bits 0 and 2
+are on their tielo cells, and a change of the metal layers alone can move
+any bit to its other cell. Synthesis sees the cells as black boxes, so it
+cannot fold the constant into the ring register's logic. The six cells sit
+on the row above the ring's spare cluster, where placement draws the ring's
+status load.
+
+Of the 416 spare cells 9 are in use and 407 stay on their own cluster's
+ties. Over the chip 49 of 52 spare flip-flops, 49 of 52 mux2, 25 of 26
+xor2, 51 of 52 nand2 and 51 of 52 inverters are left, and every other kind
+is whole. In the three clusters beside the ring, one of the two ring
+flip-flops, two of the four ``clk`` flip-flops reset by RST_N alone, three
+of six mux2, two of three xor2, five of six nand2 and five of six inverters
+are left, so a later change of the configuration word still finds each
+kind. Which cells are in use is read from the RTL, from the ``USE_*``
+parameters of each ``spare_cluster`` instance and the ``VALUE`` of each
+revision cell, and ``make spare-count`` and ``make spare-report`` count from
+there.
 
 SRAM models by corner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1127,26 +1175,24 @@ of 0.05 ns covers.
 This is an estimate. No timing run with a -40 C SRAM model exists, since
 the kit has none.
 
-.. list-table:: Hold slack at the fast corner in ``func``, run 62 (commit 1b12813)
+.. list-table:: Hold slack at the fast corner in ``func``
    :header-rows: 1
 
    * - Paths
      - Worst slack
      - Path
    * - All (sign-off)
-     - +0.069 ns
-     - ``taps[19]`` of the tap line to the scan data input of a stage count
+     -
+     -
    * - Ending at an SRAM input (route step's report)
-     - +0.156 ns
-     - ``e4_sum[11]`` of lane 0 to ``B_DIN[11]`` of bank B0
+     -
+     -
 
-No SRAM input is among sign-off's 25 worst hold paths at the fast corner,
-and every one is above the chip's least slack of +0.069 ns. The second row
-comes from the route step's report (``reports/sram_input_hold.txt``), which
-times every SRAM data, address and enable input in ``func.sdc`` on the last
-extraction of the repair after routing, scaled for each corner as
-sign-off scales its own. On run 60 that report and sign-off gave the same
-+0.021 ns.
+The second row comes from the route step's report
+(``reports/sram_input_hold.txt``), which times every SRAM data, address and
+enable input in ``func.sdc`` on the last extraction of the repair after
+routing, scaled for each corner as sign-off scales its own. On run 60 that
+report and sign-off gave the same +0.021 ns.
 
 In release 1.2 the repair after routing left two write data pins at
 +0.021 and +0.023 ns although its margin was 0.05 ns. The repair inserted
@@ -1161,11 +1207,9 @@ estimate and the extraction at any SRAM input of run 60 (0.100 ns, median
 0.004 ns), so the repairs at the tree, at global route and after routing
 all leave the SRAM inputs that much further from the limit. The setup
 uncertainty of those pins stays 0.22 ns, since a pin's uncertainty
-replaces the clock's. The sign-off constraints are unchanged, and the
-SRAM inputs keep at least 0.915 ns of setup at the slow corner. The
-estimated 20 ps of the colder SRAM model is within both the 0.05 ns hold
-uncertainty and the slack above it. The SRAM paths' slack rests on the
-kit's SRAM models.
+replaces the clock's. The sign-off constraints are unchanged. The
+estimated 20 ps of the colder SRAM model is within the 0.05 ns hold
+uncertainty. The SRAM paths' slack rests on the kit's SRAM models.
 
 Size and margins
 ----------------
@@ -1242,30 +1286,30 @@ Height under the notch
    channel) leave 200.18 um. That height is shared between the readout strip
    and the two lane channels in proportion to their cell areas, so that all
    three start at one utilization across the core width. Their cells,
-   spare clusters included, take 39,436 + 85,172 + 85,255 = 209,863 um^2,
-   so the readout gets 39,436 x 200.18 / 209,863 = 37.62 um, rounded up to
-   ten rows (37.80 um),
-   and the strip is 57.80 um high with the halo of B0 and B1. The other
-   162.38 um is divided in the ratio of the cells of lanes 0 to 3
-   (85,172 um^2) to those of lanes 4 to 7 (85,255 um^2), 81.15 um to
-   81.23 um. With a halo on each side, channel S is 121.15 um between the
-   bank edges and channel N 121.23 um. Both are above the minimum of
-   2 x 20 + 4 x 3.78 = 55.12 um, two halos and four rows.
+   spare clusters included, take 39,344 + 86,798 + 85,863 = 212,005 um^2,
+   so the readout gets 39,344 x 200.18 / 212,005 = 37.15 um, rounded up to
+   ten rows (37.80 um), and the strip is 57.80 um high with the halo of B0
+   and B1. The other 162.38 um is divided in the ratio of the cells of
+   lanes 0 to 3 (86,798 um^2) to those of lanes 4 to 7 (85,863 um^2),
+   81.63 um to 80.75 um. With a halo on each side, channel S is 121.63 um
+   between the bank edges and channel N 120.75 um. Both are above the
+   minimum of 2 x 20 + 4 x 3.78 = 55.12 um, two halos and four rows.
 
 Core width
    The width is the smallest multiple of the 0.48 um site at which the area
    outside the SRAMs, their halos and the notch holds the cells at 52 %. The
-   synthesized netlist gives 21,050 cells of 427,402 um^2, with every flop
+   synthesized netlist gives 21,336 cells of 429,418 um^2, with every flop
    counted as its scan flop, without the synthesis buffers that the
-   floorplan removes, and with a tie cell for every tied pin. The 422 spare
-   and revision cells (7,171 um^2) count once each, their ties and buffer
-   included, since the flow keeps them as they are. At 52 % the cells need
-   821,927 um^2, and a width of 1,595.52 um, the smallest multiple of the
-   site that holds them, leaves 821,995 um^2, a utilization of 0.520. The
-   notch is then 558.24 x 570.78 um. At this width the bank columns leave a
-   gap of 1,595.52 - 2 x 702.83 = 189.86 um, or 149.86 um outside the halos, above
-   the minimum of 120 um. The halos of H0 and H1 are 283.22 um apart, above
-   the minimum of 40 um, so the macros fit without widening the core.
+   floorplan removes, and with a tie cell for every tied pin. The cells of
+   the spare clusters (7,178 um^2) and the revision cells count once each,
+   their ties and buffer included, since the flow keeps them as they are.
+   At 52 % the cells need 825,804 um^2, and a width of 1,598.88 um, the
+   smallest multiple of the site that holds them, leaves 826,003 um^2, a
+   utilization of 0.520. The notch is then 559.68 x 570.78 um. At this
+   width the bank columns leave a gap of 1,598.88 - 2 x 702.83 = 193.22 um,
+   or 153.22 um outside the halos, above the minimum of 120 um. The halos of
+   H0 and H1 are 283.22 um apart, above the minimum of 40 um, so the macros
+   fit without widening the core.
 
    The gap minimum was 150 um while the gap held no cells. The gap has rows
    since run 45, and 120 um outside the halos still gives 250 vertical
@@ -1278,16 +1322,15 @@ Die
    the repair at global route ended 0.24 ns worse (run 38), as the run
    record "Runs 22 to 38: the release 1.1 outline at placement and global
    route" gives. The core's west edge is at 400.32 um, the 320 + 80 = 400 um
-   margin rounded up to the site, so the die is 400.32 + 1,595.52 + 400 =
-   2,395.84 um wide, rounded up to 2,396 um, and the east margin is
-   400.16 um. The die is 2,396 x 2,170 um, or 5,199,320 um^2. The south and
-   north sides space their 18 sites over the 2,396 - 640 = 1,756 um between
-   the corner cells, at a pitch of 97.56 um.
+   margin rounded up to the site, so the die is 400.32 + 1,598.88 + 400 =
+   2,399.20 um wide, rounded up to 2,400 um, and the east margin is
+   400.80 um. The die is 2,400 x 2,170 um, or 5,208,000 um^2. The south and
+   north sides space their 18 sites over the 2,400 - 640 = 1,760 um between
+   the corner cells, at a pitch of 97.78 um.
 
 The figures above and in the table below are those that the floorplan script
-derives from the synthesized netlist of release 1.3, here that of commit
-1b12813 (run 62). The free area of a region excludes the SRAMs, their halos
-and the notch.
+derives from the synthesized netlist of release 1.5. The free area of a
+region excludes the SRAMs, their halos and the notch.
 
 .. list-table:: Regions at the start of placement
    :header-rows: 1
@@ -1297,28 +1340,28 @@ and the notch.
      - Cell area (um^2)
      - Utilization
    * - hub
-     - 404,014
-     - 215,885
-     - 0.534
+     - 405,138
+     - 215,752
+     - 0.533
    * - channel S
-     - 129,476
-     - 85,172
-     - 0.658
+     - 130,517
+     - 86,798
+     - 0.665
    * - channel N
-     - 129,604
-     - 85,255
-     - 0.658
+     - 129,110
+     - 85,863
+     - 0.665
    * - gap
-     - 98,590
-     - 1,655 (spare clusters)
-     - 0.017
+     - 100,800
+     - 1,662 (spare clusters)
+     - 0.016
    * - readout strip
-     - 60,311
-     - 39,436
-     - 0.654
+     - 60,438
+     - 39,344
+     - 0.651
    * - core
-     - 821,995
-     - 427,402
+     - 826,003
+     - 429,418
      - 0.520
 
 The gap counts in the free area of the core and holds only spare clusters, so
@@ -1326,7 +1369,7 @@ every other region starts above 52 %, and the gap takes what spreads from
 the channels and the hub. The readout strip starts a little below the
 channels because its height is rounded up to whole rows. Global placement
 spreads the cells to a target density of 0.72, because at 0.62 it pushed
-lane logic out of the channels, which start at 0.658 between two bank rows
+lane logic out of the channels, which start at 0.665 between two bank rows
 (0.649 in release 1.1), into the hub, the notch and the other channel (runs
 22 to 36 of the run record "Runs 22 to 38: the release 1.1 outline at
 placement and global route").
@@ -1343,233 +1386,7 @@ coarse lane totals (section Clock gates) brought them back to 21,033 (422,695
 um^2), on a core 1,588.32 um wide and a die of 5,184,130 um^2. Release 1.3
 adds the spare and revision cells, 21,050 cells in all (427,402 um^2), and its
 core of 1,595.52 um and die of 5,199,320 um^2 are 21 % smaller than those of
-release 1.0. Release 1.4 keeps release 1.3's die, core and cells.
-
-Metal-only change of release 1.4
---------------------------------
-
-Release 1.4 takes the base layers of release 1.3 as made: every layer below
-Metal1 with its fill, and with them every cell and its place. The change is
-made on release 1.3's routed database in the metal and via layers alone. No
-cell is added, removed, moved or resized, and no antenna diode is added. The
-clock tree, the scan chains, the ports, the pins and their order and the
-outline stay as they are.
-
-Cells in use
-~~~~~~~~~~~~
-
-The registers and logic of revision 1 (section Configuration ring) are built
-from nine spare cells of the three clusters beside the ring, and the
-revision number from one revision cell. Scan insertion made the spare
-flip-flops scan flip-flops, and they stay in their chains.
-
-.. list-table:: Cells used by release 1.4, under ``u_core``
-   :header-rows: 1
-   :widths: 22 12 18 48
-
-   * - Cluster
-     - Cell
-     - Kit cell
-     - Use
-   * - ``u_spare_ring``
-     - ``u_dff0``
-     - sg13g2_sdfrbp_1
-     - shadow copy of ``gate_low``
-   * -
-     - ``u_mux0``
-     - sg13g2_mux2_1
-     - its hold mux on the accepted load, with word bit 18 as the new value
-   * - ``u_spare_cfg0``
-     - ``u_dff0``
-     - sg13g2_sdfrbp_1
-     - ``gate_low``
-   * -
-     - ``u_mux0``
-     - sg13g2_mux2_1
-     - its hold mux on the load enable of ``channel_en``, with the shadow
-       copy as the new value
-   * -
-     - ``u_dff1``
-     - sg13g2_sdfrbp_1
-     - ``configured``
-   * -
-     - ``u_mux1``
-     - sg13g2_mux2_1
-     - its hold mux on the same enable, with the cluster's tiehi as the new
-       value
-   * - ``u_spare_cfg1``
-     - ``u_xor``
-     - sg13g2_xor2_1
-     - synchronized GATE xor ``gate_low``
-   * -
-     - ``u_nand0``
-     - sg13g2_nand2_1
-     - that result nand ``configured``
-   * -
-     - ``u_inv0``
-     - sg13g2_inv_1
-     - ``gate_active``, into the hold logic of ``gate_seen``
-   * - ``u_ring.u_revision0``
-     - ``u_tiehi``
-     - sg13g2_tiehi
-     - revision bit 0, moved from the tielo, which keeps a net of its own
-       (``u_core.u_ring.u_revision0.tie_lo``) and drives nothing
-
-Both load enables exist in release 1.3's netlist only as active-low nets (a
-nand2 and a nand3, each with its buffers). Each hold mux therefore has the
-active-low net on its select, which is high while no load is applied, and
-the register's own Q on the side that the select then takes (A1). The new
-value is on A0. Wired as for an active-high enable, with the new value on
-A1, ``configured`` would be set at the first edge after RST_N without any
-load, and both copies would follow their inputs in every cycle except a
-load.
-
-``gate_seen`` samples GATE at a bin boundary and holds it otherwise, through
-the hold logic ``bin_last ? gate_level : gate_seen`` in front of its D pin in
-release 1.3's netlist. ``gate_active`` replaces the synchronized GATE at the
-GATE input of that logic, not at the D pin. On the D pin ``gate_seen`` would
-load in every cycle, and an integration would start one bin early.
-
-The RTL of release 1.4 describes the same cells. Each used spare is the
-same kit cell instance as before, with its pins on the wrapper's ports, so
-both netlists and the layout carry it under one name, and equivalence and
-the RTL check compare ``gate_low``, ``configured`` and the shadow copy by
-name.
-
-Spares left
-~~~~~~~~~~~
-
-After the change 9 of the 416 spare cells are in use and 407 stay on their
-own cluster's ties. Over the chip 49 of 52 spare flip-flops, 49 of 52 mux2,
-25 of 26 xor2, 51 of 52 nand2 and 51 of 52 inverters are left, and every
-other kind is whole. In the three clusters beside the ring, one of the two
-ring flip-flops, two of the four ``clk`` flip-flops reset by RST_N alone,
-three of six mux2, two of three xor2, five of six nand2 and five of six
-inverters are left, so a second change of the configuration word still
-finds each kind.
-
-Which cells are in use is read from the RTL, from the ``USE_*`` parameters
-of each ``spare_cluster`` instance and the ``VALUE`` of each revision cell.
-``make spare-count`` and ``make spare-report`` count from there, and the
-200 um rule is measured to the unused spare flip-flops alone. The ECO
-stage's own report counts, in the three clusters, the cells of each kind
-that have an input off the cluster's ties.
-
-ECO stage
-~~~~~~~~~
-
-``flow/eco/gate_low.tcl`` finds every object by query: ring register bit
-18, the output of the GATE synchronizer, ``gate_seen``, the spare cells by
-name, and each load enable as the net in the input cones of the
-``shadow_channel_en`` and ``channel_en`` registers at which all of them hold
-their value, found by evaluating the Liberty functions of the cones. The
-GATE input of ``gate_seen``'s hold logic is the one pin in its input cone
-that the synchronizer's output reaches through its buffers. The stage stops
-when an object is missing, when the registers share no load enable, or when
-GATE enters the cone at more than one pin.
-
-The used spares, their tie nets and the revision cells are dont_touch in the
-base, and a dont_touch cell or net refuses a pin move. The stage clears the
-flag on each cell and net that it changes, moves 26 pins, and sets the flag
-again. It makes seven nets: ``gate_low_shadow_next``, ``gate_low_next``,
-``configured_next``, ``gate_differs``, ``gate_blocked`` and ``gate_active``
-under ``u_core``, and the revision tielo's ``tie_lo``. Its report
-(``6_0_eco_changes.txt``) lists every pin move with the old and new net.
-
-Routing takes the change inside an incremental global route. The wires of
-every changed net are removed and the detailed router, with the route
-step's settings, routes them again while every other wire stays. An antenna
-violation on the new wires gives a warning (``6_0_eco_antennas.log``) and
-is judged by sign-off's antenna check. Since no diode may be added, it is
-repaired by routing alone, such as a jumper to a higher layer, or with a
-spare cell. The stage stops when a net is left unrouted. The GDS gets its
-seal ring and fill as before. Activ and GatPoly fill depend only on the
-base layers, the cell outlines and the seal ring, so they come out as in
-release 1.3, and the metal fill is drawn again around the new wires.
-
-Build
-~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Target
-     - Step
-   * - ``make base``
-     - Extracts commit 1b12813 into ``build/base-1.3`` and builds its
-       finished GDS there with that commit's flow at 8 threads, then
-       compares the base layer checksums of the rebuilt GDS with those of
-       run 62 (``runs/062-base-layers.txt``). Any difference stops the
-       build. The rebuilt routed database is the start of the ECO stage, a
-       flow variant ``eco``.
-   * - ``make eco-connect``
-     - The change on a copy of that database without routing
-       (``6_0_connected.odb`` and its netlist ``6_0_connected.v``).
-   * - ``make eco-equiv``
-     - Sign-off's equivalence check against a fresh synthesis of release
-       1.4's RTL, and its RTL check, on the connected netlist before any
-       routing (``build/signoff/eco_connected``).
-   * - ``make final``
-     - The change routed (``flow/eco/route.tcl``), then the flow's final
-       report step.
-   * - ``make gds``
-     - The finished GDS with seal ring and fill.
-   * - ``make signoff``
-     - The whole sign-off of the changed chip against the fresh synthesis,
-       with the frozen check against the rebuilt release 1.3 database, then
-       the own checks, and the base layer checksums of release 1.4's GDS
-       against run 62's.
-
-``make signoff`` from a clean checkout runs ``make base`` first, because
-the ECO stage starts from its database. ``make fresh-final`` still runs the
-flow from the RTL to a routed chip, which is not release 1.4's layout.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The three clusters stand in the gap column beside the ring, so the new nets
-are short. The only new path on ``clk`` through logic runs from the GATE
-synchronizer through the xor2, nand2 and inverter into the hold logic of
-``gate_seen``. It must meet hold at the fast corner without a delay cell.
-Where it falls short, the router can lengthen its wire or a spare buffer can
-be put into it. The path from the shadow copy into the core copy crosses
-from ``ring_clk`` to ``clk`` and is bounded to 7.0 ns like the other
-crossings. ``make eco-paths`` reports the worst setup and hold path through
-each new net at every corner.
-
-.. list-table:: Release 1.4 against release 1.3
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.3, run 62 (1b12813)
-     - Release 1.4, run 64 (1439bf2)
-   * - Cells added, removed, moved and resized (frozen check)
-     -
-     - 0 removed, 0 moved, 0 resized; 1 added in sign-off's count, the
-       revision tiehi whose output was open in the base (the same 62,621
-       cells at the same places)
-   * - Nets rerouted (frozen check)
-     -
-     - 287 (the 20 changed nets and the neighbours that the router moved)
-   * - Setup through the new nets, slow corner
-     -
-     - +5.172 ns, GATE synchronizer into ``gate_seen``; +4.966 ns into
-       the core copy
-   * - Hold through the new nets, fast corner
-     -
-     - +0.418 ns, GATE synchronizer into ``gate_seen``; +0.263 ns
-       into the shadow copy, no delay cell
-   * - Setup, worst of every mode and corner
-     - +0.110 ns
-     - +0.110 ns
-   * - Hold, worst of every mode and corner
-     - +0.069 ns
-     - +0.070 ns
-   * - Power at the sustained workload
-     - 72.15 mW
-     - 72.15 mW
-   * - Run time of ``make base`` and of the ECO stage
-     - 64 minutes to the GDS
-     - 65 minutes to the rebuilt GDS, 3 minutes of checksums, 10
-       minutes for the change to the finished GDS
+release 1.0. Release 1.4 keeps release 1.3's die, core and cells. Release
+1.5 is laid out again from the RTL, and its 21,336 cells (429,418 um^2) give
+a core 1,598.88 um wide and a die of 5,208,000 um^2, 21 % smaller than that of
+release 1.0.
