@@ -6,18 +6,19 @@ more chips behind its sensor board, chains their configuration rings and
 reads the byte stream of each chip with its own receiver. The pins and their
 timing are given in the Jinhua-CORR interface.
 
-These notes give release 1.4, revision 1 of the metal layers, made by a
-change of the metal layers alone on the base layers of release 1.3 (commit
-1b12813). It adds a GATE polarity option and holds GATE off after RST_N
-until the host has applied a configuration word (section Revision 1). The
-2,396 x 2,170 um die, the pads, the bonding plan and the pins are those of
-release 1.3. The measured figures in these notes come from run 64, a clean
-checkout of release 1.4 (commit 1439bf2) through ``make signoff``, ``make
-views`` and the release run. Figures of the unchanged base layers (pads,
-bonding plan, floorplan) are run 62's, on the same layers. Release 1.2 (commit 22157ee, 2,389 x 2,170 um), release
-1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit 851819e,
-3,034 x 2,170 um) have their own notes at those commits. The west side, the supplies' voltages, the pins and
-the interface's timing are the same in every release.
+These notes give release 1.5, revision 2, laid out from the RTL on a die of
+2,400 x 2,170 um. It keeps the GATE polarity option of release 1.4 and its
+rule that GATE counts only once the host has applied a configuration word
+after RST_N, takes a ``core_reset`` word only at an edge at which
+``rd_clk`` falls, and holds the readout output registers in the scan chains
+(section Revisions). The measured figures in these notes come from a clean
+checkout of release 1.5 through ``make signoff``, ``make views`` and the
+release run. Release 1.4 (commit 133f9a1) and release 1.3 (commit 1b12813),
+both 2,396 x 2,170 um, release 1.2 (commit 22157ee, 2,389 x 2,170 um),
+release 1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit
+851819e, 3,034 x 2,170 um) have their own notes at those commits. The west
+side, the supplies' voltages, the pins and the interface's timing are the
+same in every release.
 
 Supplies and pads
 -----------------
@@ -71,50 +72,43 @@ The power is that of the final netlist at the typical corner (1.2 V, 25 C)
 with the activity of the testbench's sustained workload. The drop is static,
 with the seven VDD and seven VSS pads held at ideal supplies.
 
-.. list-table:: Power and static drop at the sustained workload, run 64 (commit 1439bf2)
+.. list-table:: Power and static drop at the sustained workload
    :header-rows: 1
 
    * - Item
-     - Figure (release 1.3, run 62: the same to 0.01 mW)
-     - Release 1.2 (run 60)
+     - Release 1.5
+     - Release 1.4 (run 64)
    * - Total power
+     -
      - 72.15 mW
-     - 70.69 mW
    * - SRAMs
-     - 25.84 mW
+     -
      - 25.84 mW
    * - Clock network
+     -
      - 19.32 mW
-     - 18.17 mW
    * - Registers
+     -
      - 11.70 mW
-     - 11.41 mW
    * - Combinational logic
+     -
      - 2.28 mW
-     - 2.27 mW
    * - Pad cells
-     - 13.01 mW
+     -
      - 13.01 mW
    * - Leakage, included above
+     -
      - 0.010 mW
-     - 0.009 mW
    * - Worst static drop on VDD
-     - 5.64 mV (0.470 %), at a clock repeater in the gap column at
-       (1,267.0, 828.3) um
-     - 4.27 mV (0.356 %)
+     -
+     - 5.64 mV (0.470 %)
    * - Worst static drop on VSS
-     - 5.38 mV (0.448 %), at a clock tree load at (1,145.5, 1,361.2) um
-     - 5.24 mV (0.437 %)
+     -
+     - 5.38 mV (0.448 %)
 
-The 52 spare flip-flops are clocked in every cycle like the other
-registers on the free tree, and the repairs added more hold cells at the
-SRAM inputs, so the clock network draws 1.15 mW more than in release 1.2.
-The run record of run 62 compares the two releases; the power by register
-group of release 1.2 is in the record of runs 59 and 60.
-That table's total is 70.60 mW; the run record of runs 59 and 60 gives it
-row by row. The SRAM power rests on the kit's typical SRAM models. The activity comes from a
-simulation without cell delays, so glitch power is left out. The drop
-analysis leaves out the pads' own current and does not cover IOVDD and
+The SRAM power rests on the kit's typical SRAM models. The activity comes
+from a simulation without cell delays, so glitch power is left out. The
+drop analysis leaves out the pads' own current and does not cover IOVDD and
 IOVSS.
 
 Bonding plan
@@ -133,7 +127,7 @@ west along the north side.
 
 Every pad carries one 70 x 70 um bond pad (``bondpad_70x70``) on its outer
 edge, centred on the pad and 105 um inside the die edge. The bond pad pitch
-is 85 um on the west and east sides and 97.56 um on the south and north
+is 85 um on the west and east sides and 97.78 um on the south and north
 sides, where the pad positions are rounded down to whole micrometres, so
 that neighbouring bond pads there are 97 or 98 um apart. The eight empty
 sites beside the notch (east sites 13 to 16 and north sites 13 to 16, leads
@@ -144,7 +138,7 @@ revision. The readout pads take south sites 4 to 14 (leads 22 to 32), with
 specification, section Floorplan, gives the pad of every site.
 
 The bonding plan below gives the bond pad centre of every lead in um from the
-die origin, the lower left corner of the 2,396 x 2,170 um die. ``make
+die origin, the lower left corner of the 2,400 x 2,170 um die. ``make
 bonding`` writes it from the routed database (``FINAL_ODB``), together with
 the same rows as ``build/bonding/bonding_plan.csv`` for the package drawing,
 and draws the diagram. The net of a signal pad is the net on its ``pad`` pin,
@@ -155,9 +149,9 @@ nothing when a listed pad is missing, sits at another site or is on another
 net than the pad list gives, when a pad has no bond pad touching its outer
 edge, or when the database holds a pad or bond pad that the list does not
 name. The table and the diagram give the plan of the routed database of
-run 62 (commit 1b12813). The plans of release 1.2 (2,389 um die), release
-1.1 (2,417 um die) and release 1.0 are in those releases' commits, 22157ee,
-79d8c2a and 851819e.
+release 1.5. The plans of releases 1.3 and 1.4 (2,396 um die), release 1.2
+(2,389 um die), release 1.1 (2,417 um die) and release 1.0 are in those
+releases' commits, 1b12813, 22157ee, 79d8c2a and 851819e.
 
 .. include:: bonding_table.rst
 
@@ -226,8 +220,8 @@ Reset sequence
    snapshots on and GATE active high. Shift one access and load it, with
    ``gate_low`` set for an active-low module, and check in the status words
    of the next access that no chip refused it and that ``applied`` advanced.
-   In revision 1 GATE has no effect until then, so this access is needed
-   even when every field keeps its reset value.
+   From revision 1 on GATE has no effect until then, so this access is
+   needed even when every field keeps its reset value.
 #. Drive GATE to its active level to integrate.
 
 A ring word with ``core_reset`` set restarts the datapath and keeps the
@@ -235,9 +229,10 @@ configuration. It also ends any integration without a frame and cuts off a
 record in progress. After such a word:
 
 #. The receiver drops the partial record and waits for the next marker
-   byte. ``rd_clk`` stays low until the datapath leaves reset, 18 CLK
-   cycles after the reset asserts (specification, section Latencies at the
-   pins).
+   byte. The reset asserts at a CLK edge at which ``rd_clk`` falls, so the
+   last byte sampled before it is whole. ``rd_clk`` then stays low and
+   rises again 19 CLK cycles later, one cycle after the datapath leaves
+   reset (specification, section Latencies at the pins).
 #. The host shifts a further access. Loads are refused until the word's
    acknowledge has crossed back, and a step of ``applied`` in a later
    status word shows that the reset has ended. A configuration word shifted
@@ -248,47 +243,62 @@ record in progress. After such a word:
    bin 1 as its first data bin. A host that wants the next integration to
    start later holds GATE inactive through the reset.
 
-Revision 1
-----------
+Revisions
+---------
 
-Release 1.4 reads 1 in status bits 7:5, and releases 1.0 to 1.3 read 0. A
-host that serves both reads the revision from the first status word after
-RST_N, which the ring returns at the first access whether or not its load is
-accepted, and then follows the rules of that revision.
+Release 1.5 reads 2 in status bits 7:5, release 1.4 reads 1 and releases
+1.0 to 1.3 read 0. A host that serves them all reads the revision from the
+first status word after RST_N, which the ring returns at the first access
+whether or not its load is accepted, and then follows the rules of that
+revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 26 26 26
 
    * - Subject
      - Revision 0
      - Revision 1
+     - Revision 2
    * - GATE polarity
      - active high only
      - configuration word bit 18, ``gate_low``: 0 active high, 1 active
        low
+     - as revision 1
    * - GATE after RST_N
      - counts from the first bin boundary
      - counts only after the core has taken the first configuration word
        after RST_N
+     - as revision 1
    * - GATE after a ``core_reset`` word
      - counts from the first bin boundary
      - the same, since ``gate_low`` and the first word are kept
+     - as revision 1
    * - Status bit 4
      - GATE pin, synchronized
      - GATE pin, synchronized, before ``gate_low`` acts
+     - as revision 1
+   * - Edge at which the core takes a ``core_reset`` word
+     - the third or fourth CLK edge after the accepting ``ring_clk`` edge
+     - as revision 0, so the reset can cut an ``rd_clk`` high phase short
+     - that edge if ``rd_clk`` falls there, else the next one, so every
+       ``rd_clk`` high phase lasts one CLK period
+   * - Scan chains
+     - every flip-flop except the ten readout output registers
+     - as revision 0
+     - every flip-flop
 
 A timing unit that drives GATE active low connects to the GATE pin directly,
 and the host sets ``gate_low`` in every word that it writes, since a word
 with the bit clear makes the chip integrate on a high pin again. On
 revision 0 such a module needs an inverter on the board.
 
-The host must apply one configuration word after every RST_N before GATE
-counts. A host written for revision 0 that never writes the ring sees no
-integration and no frame on revision 1. Until the word is applied an
-active-low module, whose GATE rests high, starts nothing, so the chip does
-not send a frame that nobody asked for. A refused load and a ``core_reset``
-word do not count as the first word.
+From revision 1 on the host must apply one configuration word after every
+RST_N before GATE counts. A host written for revision 0 that never writes the
+ring sees no integration and no frame on revisions 1 and 2. Until the word is
+applied an active-low module, whose GATE rests high, starts nothing, so the
+chip does not send a frame that nobody asked for. A refused load and a
+``core_reset`` word do not count as the first word.
 
 Each chip of a module takes the word at its own ``clk`` edge, after its own
 synchronizer. If the word arrives near a bin boundary while GATE is active,
@@ -302,7 +312,8 @@ The receiver samples ``rd_data``, ``rd_valid`` and ``rd_frame`` at the
 rising edge of ``rd_clk``. The chip has no flow control, so the receiver
 must take a byte at every rising edge at which ``rd_valid`` is high.
 ``rd_clk`` stops low during a core reset, and a receiver clocked by it must
-not depend on a continuous clock.
+not depend on a continuous clock. Its high phases last one CLK period, also
+at the start of a core reset.
 
 The readout budget of the interface holds at the chip's pins, so ``rd_clk``
 and the ten signals that it clocks are routed as one group of equal length.
@@ -313,7 +324,7 @@ margins below are the slack of those checks. The receiver sees at least the
 interface's setup and hold plus the margin, and the clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold comes on top.
 
-.. list-table:: Readout at the pins in ``func``, run 62 (commit 1b12813)
+.. list-table:: Readout at the pins in ``func``
    :header-rows: 1
 
    * - Corner
@@ -322,24 +333,20 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - Setup seen, at least
      - Hold seen, at least
    * - slow
-     - +3.103 ns (``rd_frame``)
-     - +2.379 ns (``rd_data[5]``)
-     - 8.60 ns
-     - 3.88 ns
+     -
+     -
+     -
+     -
    * - typical
-     - +2.592 ns (``rd_frame``)
-     - +3.437 ns (``rd_data[5]``)
-     - 8.09 ns
-     - 4.94 ns
+     -
+     -
+     -
+     -
    * - fast
-     - +2.299 ns (``rd_frame``)
-     - +4.063 ns (``rd_data[5]``)
-     - 7.80 ns
-     - 5.56 ns
-
-The figures are those of run 62's ``make signoff``. Release 1.4 keeps the
-readout's cells and wires, and run 64's pin delays (the Readout timing
-document) lie within 3 ps of run 62's.
+     -
+     -
+     -
+     -
 
 Test mode and scan
 ------------------
@@ -347,13 +354,16 @@ Test mode and scan
 In operation ``test_mode`` and ``scan_en`` are tied low, ``scan_in`` is tied
 low and ``scan_out`` is left open. For scan shift both are high and CLK runs
 at up to 20 MHz. Two chains run from ``scan_in[i]`` to ``scan_out[i]`` and
-hold every flop of the chip, the ring registers included, which then run on
-CLK through the test clock mux. In test mode every reset synchronizer passes
-RST_N straight through, so RST_N must stay high during shift, and the
-``core_reset`` command is masked. ``scan_en`` holds the lane clock gates
-open. The SRAMs are outside the chains and their BIST ports are tied off.
-The flow stitches the chains after placement, so their order is that of the
-final netlist.
+hold every flip-flop of the chip. In test mode the ring registers take CLK
+through the ring's test clock mux and the ten readout output registers through
+two of their own, so every flip-flop shifts on CLK. During shift ``rd_data``,
+``rd_valid`` and ``rd_frame`` show the bits passing through their scan
+flip-flops, and ``rd_clk`` those of the divider. In test mode every reset
+synchronizer passes RST_N straight through, so RST_N must stay high during
+shift, and the ``core_reset`` command is masked. ``scan_en`` holds the lane
+clock gates open. The SRAMs are outside the chains and their BIST ports are
+tied off. The flow stitches the chains after placement, so their order is that
+of the final netlist.
 
 Host processing
 ---------------
@@ -388,13 +398,13 @@ Notch and empty sites
 
 The northeast corner of the core is reserved for the bias and quench-monitor
 block of a later revision (specification, section Floorplan). In die
-coordinates it runs from (1,437.60, 1,228.50) to (1,995.84, 1,799.28) um, so
-it is 558.24 um wide and 570.78 um high. It holds none of the chip's cells,
+coordinates it runs from (1,439.52, 1,228.50) to (1,999.20, 1,799.28) um, so
+it is 559.68 um wide and 570.78 um high. It holds none of the chip's cells,
 signal wires or supply straps. The flow covers it with a placement blockage
 and with routing obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2,
-and in the routed database of run 62 (commit 1b12813) the floorplan check
-finds no instance, signal wire or supply strap in the notch. Metal fill is
-drawn over it as over the rest of the die.
+and the floorplan check fails on any instance, signal wire or supply strap
+that it finds in the notch. Metal fill is drawn over it as over the rest of
+the die.
 
 .. list-table:: Empty pad sites beside the notch
    :header-rows: 1
@@ -409,8 +419,8 @@ drawn over it as over the rest of the die.
      - y = 1,228.50 to 1,799.28 um
    * - North
      - 13 to 16
-     - x = 1,489 to 1,860 um
-     - x = 1,432.80 to 1,988.64 um
+     - x = 1,502 to 1,875 um
+     - x = 1,439.52 to 1,999.20 um
 
 Between the notch and these sites no signal wire runs. The core supply ring
 (TopMetal1 and TopMetal2, 10 um wide) passes 4.5 to 26.5 um outside the
@@ -420,67 +430,45 @@ margin between the core and the pads on TopMetal1 and TopMetal2.
 Known weaknesses
 ----------------
 
-None of these fails a check. The chip is not signed off. The sign-off run
-of run 64 ended with ``SIGNOFF OPEN``, because the sign-off item that limits
-signal wiring to Metal5 counts the TopMetal2 of the signal pads' bond pads,
-and the project's own floorplan check stands in for it. The release run of
-run 64 ended with ``SIGNOFF FAIL`` (30 passed) on the same item, because a
-release run admits no open item.
+The chip is not signed off. The sign-off item that limits signal wiring to
+Metal5 counts the TopMetal2 of the signal pads' bond pads, so it cannot pass
+on this chip, and the project's own floorplan check stands in for it. A
+whole sign-off run therefore ends with ``SIGNOFF OPEN`` at best, and a
+release run, which admits no open item, with ``SIGNOFF FAIL`` on that item.
 
-.. list-table:: Known weaknesses, runs 62 and 64
+.. list-table:: Known weaknesses
    :header-rows: 1
    :widths: 30 25 45
 
    * - Weakness
      - Figure
      - Consequence
-   * - Setup at the slow corner, from the schedule register
-       ``lane_partner[6]`` through the stage select and prefix adder to
-       lane 6's coarse total ``total[10]``
-     - +0.110 ns
-     - The least setup slack of either mode, about 1.5 % of the clock
-       period (release 1.2: +0.176 ns). The path starts with a repair
-       buffer of drive 1 on eight loads (0.63 ns), which the repair after
-       routing left because its own view read +0.127 ns, above its 0.1 ns
-       margin (run record of run 62).
-   * - Spare flip-flops by Manhattan distance
-     - ten registers on ``clk`` more than 200 um from a spare flip-flop, at
-       most 227.3 um
-     - The rule is held on the straight-line distance (at most 169.3 um).
-       A change at lane 4's west end or in the middle band of the hub
-       needs a longer new wire than 200 um.
    * - Hold into the ten readout output registers on the falling edge of
        ``rd_div``
-     - above the chip's least hold slack of +0.069 ns at every corner
+     -
      - The flow's session, with both corners loaded, cannot time these
-       paths. The tree step measures them in sessions of one corner and
-       sizes the delay cells from the slack (50 cells in run 62,
-       ``reports/rd_hold_repair.txt``), so a later tree change is measured
-       again rather than relying on a fixed count.
+       paths in ``func``. The tree step measures them in sessions of one
+       corner and sizes the delay cells from the slack
+       (``reports/rd_hold_repair.txt``), so a later tree change is
+       measured again rather than relying on a fixed count. In ``shift``
+       the registers run on CLK, and the flow's own hold repair covers
+       them.
    * - Hold at the SRAM inputs at the fast corner, timed with the kit's
        -55 C SRAM model
-     - at least +0.069 ns in sign-off, +0.156 ns in the route step's report
-       (specification, section SRAM models by corner)
+     -
      - The slack rests on a model 15 C colder than the corner, since the
        kit has no -40 C SRAM model. An estimate from the kit's models puts
        the difference at about 20 ps of hold requirement, within the
        constraints' 0.05 ns hold uncertainty, which is counted before that
-       slack.
-   * - One added cell in sign-off's frozen figures (release 1.4)
-     - ``cells_added`` 1: ``u_core.u_ring.u_revision0.u_tiehi``
-     - The frozen check counts a cell only once a pin of it is connected,
-       and the revision tiehi's output was open in release 1.3. Both
-       databases hold the same 62,621 cells with the same names, masters
-       and places (``runs/064-eco-report.txt``), and the placement and
-       base-layer items pass.
-   * - Spares left beside the ring after release 1.4
+       slack (specification, section SRAM models by corner).
+   * - Spares left beside the ring
      - cluster cfg0 has no free flip-flop or mux2, cfg1 no xor2, and the
        ring cluster one flip-flop and one mux2
-     - A second change of the configuration word can still use the ring
+     - A later change of the configuration word can still use the ring
        flip-flop and the two ``clk`` flip-flops of cfg1, three mux2 and two
        xor2 in these clusters, and cluster gap1 about 80 um south of cfg0.
    * - The sign-off DRC treats the kit's pad cells as black boxes
-     - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
+     - markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
        Pad.fR_TM2), noted and not counted
      - They lie inside the kit's pad cells, where a bond pad meets its I/O
        cell, and the rule is a recommendation of the kit.
@@ -496,8 +484,7 @@ release run admits no open item.
        clock-to-pad delays, which is one of the hand-off views, and their
        margins under Readout receiver.
    * - Mutants that survive the testbench
-     - 3 of 30 in release 1.3 (2 of 30 in release 1.4, run 64): equivalent
-       at the pins, or a lost carry term that the workload does not reach
+     -
      - ``test_mode`` stuck at 0 at the B input of ``u_core.u_scan_out_gate0``,
        whose A input is tied low until the flow stitches the chain, and
        ``u_core.u_schedule.hist_lag`` without reset, which is cleared at slot
@@ -521,7 +508,7 @@ own, because with several corners loaded in one session the model of the
 fast corner takes the slow corner's delays. The corners are those of
 sign-off: ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 At the fast corner the SRAMs have their fast model at -55 C, as in the flow
-and in sign-off. Run 62's views were written with ``NUM_CORES=4``.
+and in sign-off.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -580,7 +567,8 @@ the SPEF scaled by 1.12 at the slow corner and 0.88 at the fast one. The
 views do the same: the typical SPEF is the extraction as written, and the
 slow and fast copies differ from it only in their ``*C_UNIT`` line. The
 extraction of run 60's database matched the typical one of its sign-off
-run line for line, the date aside; run 62's was not compared.
+run line for line, the date aside. The extractions of later databases have
+not been compared.
 
 The timing models carry setup and hold arcs of the inputs against ``clk``
 and ``ring_clk``, the latency of both clock trees as clock tree path arcs,
