@@ -6,15 +6,10 @@ it does not measure are checked by the project's own scripts, which
 ``make own-checks`` runs on the built chip: ``pads-check``,
 ``check-floorplan``, ``spare-count``, ``spare-report``, ``xcheck``,
 ``bench-cycles`` and ``scan-sim``.
-``make signoff`` runs them after the whole sign-off run, and then
-``top-layer-listing`` and ``base-checksums``. The chip is one level, so
-flat timing across a hierarchy does not apply.
-
-Release 1.4 is a change of the metal layers on the rebuilt routed database
-of release 1.3. The checks that read the routed chip (``FINAL_ODB``) take
-the database of the ECO stage, and those that read the start of the
-floorplan or the placement take the rebuilt release 1.3 database in
-``build/base-1.3``, since the change places nothing.
+``make signoff`` builds the chip from the RTL to the finished GDS, runs them
+after the whole sign-off run, and then ``top-layer-listing`` and
+``base-checksums``. The chip is one level, so flat timing across a
+hierarchy does not apply.
 
 Each check prints a line that begins with PASS or FAIL for every item that
 it checks. It exits non-zero on a failure, and also when a tool, file or
@@ -54,11 +49,13 @@ Checks
    * - ``check-floorplan``
      - ``scripts/check_floorplan.py`` checks the 52 % starting utilization,
        the placed floorplan, the scan chains and the routing layers on
-       ``3_place.odb``, and the wiring of the routed ``6_final.odb``. The
-       bank rows must stand in two columns on the core edges, the readout
-       strip and both lane channels must have the heights of the floorplan
-       settings, and the gap between the columns must be at least 120 um
-       wide. The utilization of each region (hub, channel S,
+       ``3_place.odb``, and the wiring of the routed ``6_final.odb``. Every
+       flip-flop of the chip must take ``clk`` in shift mode, be a scan
+       flip-flop and lie in one of the two chains, and the chains must be
+       balanced. The bank rows must stand in two columns on the core edges,
+       the readout strip and both lane channels must have the heights of
+       the floorplan settings, and the gap between the columns must be at
+       least 120 um wide. The utilization of each region (hub, channel S,
        channel N, gap, readout strip) is printed as a REGION line. No signal
        wire may run above Metal5 or in the notch, and the check fails when
        the routed database holds no signal wiring.
@@ -83,17 +80,14 @@ Checks
        is traced back through buffers, inverters and clock gates to its
        source. Every register must lie within 200 um, straight line between
        cell centres, of an unused spare flip-flop on the same clock, with
-       the used cells read from the RTL as for ``spare-count``. The
-       registers of the divided readout clock are counted apart. The report
+       the used cells read from the RTL as for ``spare-count``. Registers
+       whose clock traces back to a register (the divider of ``rd_div``)
+       are counted apart. The report
        in ``build/checks/spare_report.txt`` lists the clusters with their
        places and used cells, the cells by type, each used cell with the
        net on each of its pins, the spares left of each kind in each
        cluster as unused of held, and the farthest register of each clock
-       with its straight-line and Manhattan distances. The final database
-       of release 1.4 has release 1.3's placement, so the distances are
-       those of the base, and the report shows the nets of the change. On
-       release 1.3's placed database the used cells' pins are still on
-       their ties.
+       with its straight-line and Manhattan distances.
    * - ``bench-cycles``
      - The testbench's workload run, built with Verilator. The tap register
        to bank write must take at most 6 cycles on each of the eight banks,
@@ -149,58 +143,30 @@ clocked out.
 Icarus does not parse property implication, so the four-state check
 simulates copies of the RTL files with their concurrent assertions blanked.
 
-Base layers and the change of release 1.4
-------------------------------------------
+Base layers
+-----------
 
 ``make base-checksums`` runs last in ``make signoff``. For every layer below
-Metal1 in the kit's layer list (``sg13g2.lyp``: wells, active, poly,
-implants, contacts and their fill datatypes), it flattens and merges the
-finished GDS and writes a SHA-256 of the polygons in a canonical order to
-``build/checks/base_layers.txt``. Two GDS files that draw the same shapes
-give the same sums whatever their hierarchy. The table is then compared
-with release 1.3's, ``runs/062-base-layers.txt`` (option ``--expect``). A
-layer whose GDS number, polygon count, text count or sum differs, or that
-only one table has, gives a DIFFER line and fails the check, and the result
-of the comparison is appended to the table. The check also fails on a layer
-of the GDS that the kit's list does not name, and on an expected table
-without exactly one header or with a row that it cannot read. A copy of the
-chip with one Activ shape moved by 0.2 um changed the Activ sum alone. On a
-small test layout, one Activ shape moved by 0.2 um and one Metal1 shape
-lengthened gave one DIFFER line, for Activ.drawing, and a failure.
+Metal1 in the kit's layer list (``sg13g2.lyp``: wells, active, poly, implants,
+contacts and their fill datatypes), it flattens and merges the finished GDS
+and writes a SHA-256 of the polygons in a canonical order to
+``build/checks/base_layers.txt``, the table that a later change of the metal
+layers alone must keep. Two GDS files that draw the same shapes give the same
+sums whatever their hierarchy. The check fails on a layer of the GDS that the
+kit's list does not name. Given an expected table (``--expect``),
+``scripts/base_layer_checksums.py`` also compares the two. A layer whose GDS
+number, polygon count, text count or sum differs, or that only one table has,
+gives a DIFFER line and fails the check, and so does an expected table without
+exactly one header or with a row that it cannot read. The result of the
+comparison is appended to the table. A copy of the chip with one Activ shape
+moved by 0.2 um changed the Activ sum alone. On a small test layout, one Activ
+shape moved by 0.2 um and one Metal1 shape lengthened gave one DIFFER line,
+for Activ.drawing, and a failure.
 
-``make base`` runs the same comparison on the GDS of release 1.3 rebuilt
-from commit 1b12813 (``build/checks/base_layers_rebuilt.txt``), before the
-ECO stage starts from its database. On a failure it deletes that table, so
-that no later target takes the rebuilt base as made.
-
-``make eco-paths`` is a report, not a check. It reads the final database at
-each sign-off corner with the extraction that ``make views`` wrote and the
-functional constraints, and for each net that the change made
-(``u_core.gate_active``, ``u_core.gate_low_next``,
-``u_core.configured_next`` and ``u_core.gate_low_shadow_next``) it writes
-the worst setup and hold path through the net, with start point, end point
-and slack, to ``build/checks/eco_paths_CORNER.tsv``, and the full path
-reports to its log. It fails when a net is missing or has no setup or no
-hold path through it.
-
-Sign-off's frozen check compares the final database with the rebuilt
-release 1.3 database (``[frozen]`` in ``signoff/jinhua_corr.toml``). It
-keeps the base layers (the same cells in the same places, fill included),
-the placement, the clock tree, the ports, the pins and their order, and the
-outline, and gives the figures ``cells_added``, ``cells_removed``,
-``cells_resized``, ``cells_moved`` and ``nets_rerouted``. These figures
-count a cell only when at least one of its pins is connected. The tiehi of
-revision bit 0 had no connected pin in the base and drives the bit's net
-after the change, so it reads as one added cell, although the database
-holds the same cells at the same places. The tiehis of bits 1 and 2 have
-no connected pin in either database and are counted in neither. This is a
-property of the tool's count, not a change of the layout.
-
-``make eco-equiv`` runs sign-off's equivalence check, against a fresh
-synthesis of release 1.4's RTL, and its RTL check on the netlist of the
-change before routing (``6_0_connected.v``), with the output in
-``build/signoff/eco_connected``. These are sign-off's own checks, run on an
-earlier database, and the whole run repeats them on the final one.
+The ECO scripts of release 1.4 (``flow/eco``, ``scripts/eco_report.py``,
+``scripts/eco_paths.tcl`` and the comparison of
+``scripts/base_layer_checksums.py --expect`` with release 1.3's table) stay
+in the tree, and they run at commit 133f9a1.
 
 Routing layers
 --------------
