@@ -18,7 +18,8 @@ and hold margin at the SRAM inputs, added items R19 to R23. R20 and R21
 concern the first change of the metal layers alone, and release 1.4 covers
 them. A review of the release 1.4 plan, which adds the ``gate_low`` bit and
 the ``configured`` rule in spare cells on release 1.3's base layers, added
-items R24 to R28.
+items R24 to R28. Items R29 and R30 are faults of releases 1.0 to 1.4 that
+release 1.5 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -409,3 +410,29 @@ items R24 to R28.
        ``configured`` act.
      - The status word table of the Interface document; a bench run that
        reads the status word on an active-low module (run ``gate``).
+   * - R29
+     - The core takes a ``core_reset`` word at a ``clk`` edge at which
+       ``rd_clk`` rises. The datapath reset clears the divider and the
+       output registers just after that edge, so the ``rd_clk`` high phase
+       is cut short and ``rd_data``, ``rd_valid`` and ``rd_frame`` go to 0
+       inside the receiver's setup and hold window of that edge.
+     - serious
+     - The core takes a ``core_reset`` word only at an edge at which
+       ``rd_clk`` falls, and holds it one more cycle otherwise. The reset
+       asserts at that edge R, ``rd_*`` go to 0 in the low phase that
+       starts there, and ``rd_clk`` rises next at edge B + 1 (B = R + 18).
+     - Bench run ``reset_phase``.
+   * - R30
+     - The ten readout output registers (``rd_data[7:0]``, ``rd_valid``,
+       ``rd_frame``) are clocked by the falling edge of ``rd_div`` in every
+       mode, so scan replacement passes over them and they lie outside both
+       scan chains, against the statement of work's full scan in two
+       chains.
+     - serious
+     - In test mode two test clock muxes (``u_output_clock0`` for
+       ``rd_data[4:0]``, ``u_output_clock1`` for ``rd_data[7:5]``,
+       ``rd_valid`` and ``rd_frame``) give them ``clk`` after the inverter
+       ``u_rd_div_inv``, so they become scan flip-flops and the two chains
+       hold every flip-flop of the chip.
+     - The scan check of ``scripts/check_floorplan.py`` (every flip-flop a
+       scan flip-flop in a chain) and ``make scan-sim``.
