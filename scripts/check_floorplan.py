@@ -281,14 +281,18 @@ def check_readout(block, settings, legal):
             continue
         members.append(inst)
         out = inst.findITerm("Y")
-        if out is not None and out.getNet() is not None:
-            registers += [l.getInst() for l in out.getNet().getITerms() if not l.isOutputSignal()]
+        muxes = [l.getInst() for l in out.getNet().getITerms() if not l.isOutputSignal()] if out and out.getNet() else []
+        for mux in muxes:
+            members.append(mux)
+            mux_out = mux.findITerm("X")
+            if mux.getMaster().getName().startswith("sg13g2_mux2_") and mux_out.getNet() is not None:
+                registers += [l.getInst() for l in mux_out.getNet().getITerms() if not l.isOutputSignal()]
     members += registers + delays
     outside = [i.getName() for i in members
                if not (fence[0] <= i.getBBox().xMin() and i.getBBox().xMax() <= fence[2]
                        and fence[1] <= i.getBBox().yMin() and i.getBBox().yMax() <= fence[3])]
-    check(len(registers) == 10 and all(r.getMaster().getName().startswith(FLOPS) for r in registers),
-          f"rd_div clocks the ten output registers through an inverter ({len(registers)} found)")
+    check(len(registers) == 10 and all(r.getMaster().getName().startswith(FLOPS + SCAN_FLOPS) for r in registers),
+          f"rd_div clocks the ten output registers through an inverter and the test clock muxes ({len(registers)} found)")
     message = f"divider, rd_div branch, output registers and {len(delays)} rd_clk delay cells inside the readout fence"
     if not legal:
         leave(message, "the fence is made before repair and legalized in detailed placement (3_place.odb)")
