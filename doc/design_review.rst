@@ -421,7 +421,9 @@ release 1.5 fixes.
        ``rd_clk`` falls, and holds it one more cycle otherwise. The reset
        asserts at that edge R, ``rd_*`` go to 0 in the low phase that
        starts there, and ``rd_clk`` rises next at edge B + 1 (B = R + 18).
-     - Bench run ``reset_phase``.
+     - The reset-phase part of bench run ``resets`` (``+test=reset_phase``
+       runs it alone), with the ``rd_*`` checks on through every commanded
+       reset.
    * - R30
      - The ten readout output registers (``rd_data[7:0]``, ``rd_valid``,
        ``rd_frame``) are clocked by the falling edge of ``rd_div`` in every

@@ -440,8 +440,9 @@ through.
        registers, the crossing toggles, the ring, and the words in the
        SRAMs as for RST_N
 
-The command is ignored in test mode. While the core datapath is in reset, its
-ports accept nothing: the ring refuses loads and the readout sends no byte.
+In test mode the command resets nothing and is acknowledged like any other
+word. While the core datapath is in reset, its ports accept nothing: the ring
+refuses loads and the readout sends no byte.
 The Interface document, section Requests that meet, gives the ring and the
 stream around each reset.
 
