@@ -23,7 +23,7 @@ set_false_path -to [get_ports {rd_data[*] rd_valid rd_frame}]
 
 # the same mixing puts the slow corner's latency up to the divider into the fast
 # corner's rd_div edge, so hold into the output registers reads 2.6 ns short while
-# each corner alone needs 0.4 ns at most. their data and reset come from the clk
+# each corner alone needs 0.4 ns at most. their data, scan input and reset come from the clk
 # edge that also makes the falling rd_div edge. the flow's repair leaves the rd_div
 # checks alone, and delay cells sized in sessions of one corner go in after it (below).
 # the same registers on clk through their test clock muxes keep their hold repair.
@@ -203,10 +203,11 @@ repair_timing_helper
 
 detailed_placement
 
-# readout output stage hold. each round writes the database and times the data and
-# reset pins of the rd_div registers in a child session for each corner of the func
-# mode, and delay cells go in until every pin keeps the margin below. in shift these
-# registers run on clk and the flow's own repair covers them. routing and
+# readout output stage hold. each round writes the database and times the data, scan
+# and reset pins of the rd_div registers in a child session for each corner of the func
+# mode, and delay cells go in until every pin keeps the margin below. the scan input
+# of the chain's first output register comes from a clk flop and is timed in func too.
+# in shift these registers run on clk and the flow's own repair covers them. routing and
 # extraction move these latencies after this step, and the route step's repair does
 # not see these pins because of the false path above.
 proc rd_hold_measure {script corners pins} {
@@ -266,13 +267,13 @@ set ::rd_hold_modes {func}
 set rd_hold_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set rd_hold_pins [dict create]
 foreach register [all_registers -clock rd_div] {
-  foreach name {D RESET_B} {
+  foreach name {D SCD RESET_B} {
     set pin [get_pins -of_objects $register -filter "lib_pin_name == $name"]
     dict set rd_hold_pins [get_full_name $pin] $pin
   }
 }
-if {[dict size $rd_hold_pins] != 20} {
-  utl::error FLW 80 "[dict size $rd_hold_pins] data and reset pins on rd_div, 20 expected"
+if {[dict size $rd_hold_pins] != 30} {
+  utl::error FLW 80 "[dict size $rd_hold_pins] data, scan and reset pins on rd_div, 30 expected"
 }
 
 set rd_hold_before [rd_hold_measure $rd_hold_script $rd_hold_corners $rd_hold_pins]

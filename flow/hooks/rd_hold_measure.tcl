@@ -1,4 +1,4 @@
-# hold and setup at the data and reset pins of the rd_div registers with one corner
+# hold and setup at the data, scan and reset pins of the rd_div registers with one corner
 # loaded, for the readout hold repair in cts_repair.tcl
 set corner $::env(RD_HOLD_CORNER)
 set rc_corner [lindex [split $corner _] 0]
@@ -18,7 +18,7 @@ if {[llength $registers] == 0} {
 }
 set pins {}
 foreach register $registers {
-  foreach name {D RESET_B} {
+  foreach name {D SCD RESET_B} {
     set pin [get_pins -of_objects $register -filter "lib_pin_name == $name"]
     if {[llength $pin] != 1} {
       error "[get_full_name $register]: no $name pin"
