@@ -91,10 +91,12 @@ def trace_chain(instances, loads, chain):
     visited = set()
     while True:
         found, ends = scan_loads(instances, loads, net)
-        if len(found) == 0 and len(ends) == 1:
-            if not reaches_scan_out(instances, loads, ends[0][0], chain):
-                return members, inversions, f"chain {chain} ends on {ends[0][0]}, not on scan_out[{chain}]"
-            return members, inversions + ends[0][1], None
+        # the last flop can also drive a functional output pad, such as rd_data[0]
+        ending = [end for end in ends if reaches_scan_out(instances, loads, end[0], chain)]
+        if len(found) == 0 and len(ending) == 1:
+            return members, inversions + ending[0][1], None
+        if len(found) == 0 and len(ends) > 0 and not ending:
+            return members, inversions, f"chain {chain} ends on {ends[0][0]}, not on scan_out[{chain}]"
         if len(found) != 1:
             return members, inversions, f"chain {chain} forks or stops after {len(members)} flops"
         name, step = found[0]
