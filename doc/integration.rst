@@ -12,8 +12,8 @@ rule that GATE counts only once the host has applied a configuration word
 after RST_N, takes a ``core_reset`` word only at an edge at which
 ``rd_clk`` falls, and holds the readout output registers in the scan chains
 (section Revisions). The measured figures in these notes come from a clean
-checkout of release 1.5 through ``make signoff``, ``make views`` and the
-release run. Release 1.4 (commit 1439bf2, its notes as of 133f9a1) and
+checkout of release 1.5 (run 66, commit 37082b3) through ``make signoff``,
+``make views`` and the release run. Release 1.4 (commit 1439bf2, its notes as of 133f9a1) and
 release 1.3 (commit 1b12813),
 both 2,396 x 2,170 um, release 1.2 (commit 22157ee, 2,389 x 2,170 um),
 release 1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit
@@ -77,34 +77,34 @@ with the seven VDD and seven VSS pads held at ideal supplies.
    :header-rows: 1
 
    * - Item
-     - Release 1.5
+     - Release 1.5 (run 66)
      - Release 1.4 (run 64)
    * - Total power
-     -
+     - 71.51 mW
      - 72.15 mW
    * - SRAMs
-     -
+     - 25.84 mW
      - 25.84 mW
    * - Clock network
-     -
+     - 18.70 mW
      - 19.32 mW
    * - Registers
-     -
+     - 11.66 mW
      - 11.70 mW
    * - Combinational logic
-     -
+     - 2.30 mW
      - 2.28 mW
    * - Pad cells
-     -
+     - 13.01 mW
      - 13.01 mW
    * - Leakage, included above
-     -
+     - 0.010 mW
      - 0.010 mW
    * - Worst static drop on VDD
-     -
+     - 5.43 mV (0.452 %)
      - 5.64 mV (0.470 %)
    * - Worst static drop on VSS
-     -
+     - 5.66 mV (0.472 %)
      - 5.38 mV (0.448 %)
 
 The SRAM power rests on the kit's typical SRAM models. The activity comes
@@ -325,7 +325,7 @@ margins below are the slack of those checks. The receiver sees at least the
 interface's setup and hold plus the margin, and the clock uncertainty of
 0.22 ns for setup and 0.05 ns for hold comes on top.
 
-.. list-table:: Readout at the pins in ``func``
+.. list-table:: Readout at the pins in ``func``, run 66
    :header-rows: 1
 
    * - Corner
@@ -334,20 +334,20 @@ interface's setup and hold plus the margin, and the clock uncertainty of
      - Setup seen, at least
      - Hold seen, at least
    * - slow
-     -
-     -
-     -
-     -
+     - +2.569 ns
+     - +2.807 ns
+     - 8.069 ns
+     - 4.307 ns
    * - typical
-     -
-     -
-     -
-     -
+     - +2.260 ns
+     - +3.709 ns
+     - 7.760 ns
+     - 5.209 ns
    * - fast
-     -
-     -
-     -
-     -
+     - +2.070 ns
+     - +4.249 ns
+     - 7.570 ns
+     - 5.749 ns
 
 Test mode and scan
 ------------------
@@ -446,7 +446,8 @@ release run, which admits no open item, with ``SIGNOFF FAIL`` on that item.
      - Consequence
    * - Hold into the ten readout output registers on the falling edge of
        ``rd_div``
-     -
+     - 55 delay cells on their data, scan and reset pins in run 66, and at
+       least +0.215 ns at sign-off (``rd_data[3]``'s scan input, fast corner)
      - The flow's session, with both corners loaded, cannot time these
        paths in ``func``. The tree step measures them in sessions of one
        corner and sizes the delay cells from the slack
@@ -456,7 +457,7 @@ release run, which admits no open item, with ``SIGNOFF FAIL`` on that item.
        them.
    * - Hold at the SRAM inputs at the fast corner, timed with the kit's
        -55 C SRAM model
-     -
+     - at least +0.156 ns in run 66 (``B_DIN[8]`` of bank B0)
      - The slack rests on a model 15 C colder than the corner, since the
        kit has no -40 C SRAM model. An estimate from the kit's models puts
        the difference at about 20 ps of hold requirement, within the
@@ -469,8 +470,8 @@ release run, which admits no open item, with ``SIGNOFF FAIL`` on that item.
        flip-flop and the two ``clk`` flip-flops of cfg1, three mux2 and two
        xor2 in these clusters, and cluster gap1 about 80 um south of cfg0.
    * - The sign-off DRC treats the kit's pad cells as black boxes
-     - markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
-       Pad.fR_TM2), noted and not counted
+     - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
+       Pad.fR_TM2) in run 66, noted and not counted
      - They lie inside the kit's pad cells, where a bond pad meets its I/O
        cell, and the rule is a recommendation of the kit.
    * - Output pads timed into 10 pF
@@ -485,12 +486,17 @@ release run, which admits no open item, with ``SIGNOFF FAIL`` on that item.
        clock-to-pad delays, which is one of the hand-off views, and their
        margins under Readout receiver.
    * - Mutants that survive the testbench
-     -
-     - ``test_mode`` stuck at 0 at the B input of ``u_core.u_scan_out_gate0``,
-       whose A input is tied low until the flow stitches the chain, and
-       ``u_core.u_schedule.hist_lag`` without reset, which is cleared at slot
+     - 3 of 30 in run 66
+     - ``u_core.u_schedule.hist_lag`` without reset, which is cleared at slot
        269 of bin 0, before the first issue bin and while no SRAM access
-       depends on it, are equivalent at the pins. The carry term of bit 9
+       depends on it, is equivalent at the pins. ``test_mode`` inverted at
+       the select of ``u_output_clock1`` clocks five output registers on
+       every rising edge of CLK in ``func``. Their staging registers change
+       only at the edges at which ``rd_clk`` rises, where such a register
+       takes the value that it already holds, so the pins carry the same
+       sequence in a simulation without delays. The mutant moves only the
+       launch edge, which static timing would fail and no zero-delay
+       simulation can see. The carry term of bit 9
        in the first prefix level of lane 3's closing adder, stuck at 0,
        changes bit 10 of the total only when bit 8 of both addends is set,
        which the workload of the locked testbench never gives lane 3. The

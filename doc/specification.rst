@@ -1066,7 +1066,9 @@ every register on ``clk`` lies within 200 um of a spare flip-flop on
 ``clk``, and every register on the ring clock within 200 um of one on the
 ring clock, by the straight-line distance between cell centres on the
 placed database. ``make spare-report`` measures it to the unused spare
-flip-flops and also gives the Manhattan distance. The readout's output
+flip-flops and also gives the Manhattan distance. In run 66 the farthest
+register lay 157.0 um from an unused spare flip-flop on ``clk`` (209.7 um
+Manhattan) and 129.8 um on the ring clock (181.0 um). The readout's output
 stage on the divided clock (``rd_div``, 10 registers) has no spare, since a
 change there would also change the balanced readout timing. The three
 clusters beside the ring hold what a change of the configuration word
@@ -1090,7 +1092,7 @@ tie cells. ``global_connect`` passes over dont_touch cells, so the supply
 step clears the flag, connects VDD and VSS, and sets it again. The spare
 cells then draw from the rails like every other cell. Scan
 stitching takes the 52 spare flip-flops like any other scan flip-flop, and
-the two chains hold 1,907 flip-flops each (run 62).
+the two chains hold 1,912 flip-flops each (run 66).
 
 ``make spare-count`` checks by name, after the floorplan step and on the
 final database, that every cell of every cluster and revision cell is
@@ -1182,18 +1184,19 @@ the kit has none.
    * - Paths
      - Worst slack
      - Path
-   * - All (sign-off)
-     -
-     -
-   * - Ending at an SRAM input (route step's report)
-     -
-     -
+   * - All (sign-off, run 66)
+     - +0.095 ns
+     - ``u_spare_chn2.u_dff1/Q`` to ``u_spare_chn2.u_dff0/SCD``, a scan
+       hop between two spare flip-flops
+   * - Ending at an SRAM input (route step's report, run 66)
+     - +0.156 ns
+     - into ``B_DIN[8]`` of bank B0
 
 The second row comes from the route step's report
 (``reports/sram_input_hold.txt``), which times every SRAM data, address and
 enable input in ``func.sdc`` on the last extraction of the repair after
 routing, scaled for each corner as sign-off scales its own. On run 60 that
-report and sign-off gave the same +0.021 ns.
+report and sign-off gave the same +0.021 ns, and on run 66 the same +0.156 ns.
 
 In release 1.2 the repair after routing left two write data pins at
 +0.021 and +0.023 ns although its margin was 0.05 ns. The repair inserted

@@ -39,7 +39,7 @@ Fix (37082b3). The readout hold repair measures and sizes the SCD pins as
 well, 30 pins in place of 20. Run 66 builds that commit from a clean
 checkout.
 
-Every other check passed or stayed as before:
+Every other sign-off check passed or stayed as before:
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +63,11 @@ Every other check passed or stayed as before:
    * - Bench, gatesim, coverage, mutants
      - 16 of 16 items, 24 of 24, 99.59 % and 99.56 %, 90 % and 100 %
    * - Own checks
-     - every one passed, the floorplan check's full-scan items among them
-       (every flop a scan flop in a chain, chains of 1,912 and 1,912), and
-       spare-report (farthest register 157.0 um from a spare flip-flop on
-       ``clk`` and 129.8 um on ``ring_clk``)
+     - scan-sim failed (``chain 1 forks or stops after 1912 flops``, see run
+       66). Every other one passed, the floorplan check's full-scan items
+       among them (every flop a scan flop in a chain, chains of 1,912 and
+       1,912), and spare-report (farthest register 157.0 um from a spare
+       flip-flop on ``clk`` and 129.8 um on ``ring_clk``)
    * - Record
      - failed, as expected, since ``runs/signoff.csv`` holds release 1.4's
        figures

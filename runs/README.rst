@@ -513,6 +513,26 @@ decided something is in this folder, named by its run number.
      - 0 markers
      - 2.28
      - 0.520
+   * - 65
+     - main checkout, 567e7ab: release 1.5 from the RTL
+     - sign-off
+     - +0.179 at sign-off
+     - 0
+     - -1.381 at sign-off (one scan input)
+     - 0
+     - 0 markers
+     - 2.28
+     - 0.520
+   * - 66
+     - clean checkout of 37082b3, release 1.5
+     - sign-off, release run
+     - +0.212 at sign-off
+     - 0
+     - +0.095 at sign-off
+     - 0
+     - 0 markers
+     - 2.28
+     - 0.520
 
 Records
 -------
@@ -634,3 +654,14 @@ Records
   frozen check passed, and the base-layer checksums of the rebuilt base and
   of release 1.4 equal release 1.3's. The before-and-after table against
   release 1.3 and the ECO report (``064-eco-report.txt``) are there.
+- `Run 65 <065-release-1.5-first-layout.rst>`_: the first layout from the
+  RTL since release 1.3, with the ``core_reset`` edge rule, the readout
+  output registers in the scan chains and revision 2. One hold path missed,
+  from a ``clk`` flop into ``rd_frame``'s scan input on ``rd_div``, and the
+  readout hold repair was extended to the scan inputs.
+- `Run 66 <066-release-1.5.rst>`_: release 1.5, commit 37082b3. A clean
+  checkout through ``make signoff`` (71 minutes) ends with ``SIGNOFF OPEN``
+  on the routing tool row alone, and the release run with ``SIGNOFF FAIL``
+  on that row with the record 20 of 20. scan-sim took the ``rd_data[0]``
+  pad for a second chain end and was fixed. The table against release 1.4
+  is there.
