@@ -304,7 +304,7 @@ release 1.5 fixes.
        keeps ``gate_low`` and ``configured``, on the RTL and both netlists
        (runs ``gate`` and ``ring``, and ``gate_ignored`` without a word). Equivalence with the resynthesized
        RTL and the RTL check on the connected netlist before routing
-       (``make eco-equiv``) and on the final netlist in sign-off.
+       (``make eco-equiv`` at commit 133f9a1) and on the final netlist in sign-off.
    * - R21
      - The change of R20 needs two muxes, and the clusters beside the ring
        held one each.
@@ -374,7 +374,7 @@ release 1.5 fixes.
        that hold logic. The ECO stage finds that input by tracing the cone
        of ``gate_seen`` and stops unless GATE enters it at exactly one pin.
      - Equivalence with the resynthesized RTL and the RTL check on the
-       connected netlist (``make eco-equiv``) and in sign-off; bench runs
+       connected netlist (``make eco-equiv`` at commit 133f9a1) and in sign-off; bench runs
        that check the start bin for both polarities (runs ``gate`` and
        ``ring``).
    * - R26
@@ -389,7 +389,7 @@ release 1.5 fixes.
        selects while no load is applied, and the new value on A0. The ECO
        stage finds each enable and the level at which the registers hold
        from the Liberty functions of their input cones.
-     - Equivalence and the RTL check (``make eco-equiv``, sign-off); bench
+     - Equivalence and the RTL check (``make eco-equiv`` at commit 133f9a1, sign-off); bench
        runs of GATE before and after the first applied word and of a load
        refused while an update is pending (runs ``gate`` and ``ring``).
    * - R27
