@@ -30,7 +30,9 @@ Checks
        ``6_final.odb``) is simulated in Icarus in shift mode at 20 MHz, with
        test_mode, scan_en and rst_n high. Each chain is traced from its
        scan_in pad to its scan_out pad, and together the two chains must hold
-       every scan flop. A single 1, then 0101 and 0011 (inverted on chain 1),
+       every scan flop. A chain's last flop can also drive a functional output
+       pad (``rd_data[0]`` on chain 1), so the chain ends at the one load that
+       reaches scan_out. A single 1, then 0101 and 0011 (inverted on chain 1),
        must leave scan_out bit for bit after the traced length, and no flop
        reset may change during the shift.
    * - ``xcheck``
