@@ -12,8 +12,9 @@ rule that GATE counts only once the host has applied a configuration word
 after RST_N, takes a ``core_reset`` word only at an edge at which
 ``rd_clk`` falls, and holds the readout output registers in the scan chains
 (section Revisions). The measured figures in these notes come from a clean
-checkout of release 1.5 (run 66, commit 37082b3) through ``make signoff``,
-``make views`` and the release run. Release 1.4 (commit 1439bf2, its notes as of 133f9a1) and
+checkout of release 1.5 through ``make signoff``, ``make views`` and the
+release run (run 66, commit 37082b3, whose routed database run 67 rebuilt
+bit for bit from the release commit b8e70eb). Release 1.4 (commit 1439bf2, its notes as of 133f9a1) and
 release 1.3 (commit 1b12813),
 both 2,396 x 2,170 um, release 1.2 (commit 22157ee, 2,389 x 2,170 um),
 release 1.1 (commit 79d8c2a, 2,417 x 2,170 um) and release 1.0 (commit

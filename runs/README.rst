@@ -533,6 +533,16 @@ decided something is in this folder, named by its run number.
      - 0 markers
      - 2.28
      - 0.520
+   * - 67
+     - clean checkout of b8e70eb, release 1.5
+     - sign-off, release run
+     - +0.212 at sign-off
+     - 0
+     - +0.095 at sign-off
+     - 0
+     - 0 markers
+     - 2.28
+     - 0.520
 
 Records
 -------
@@ -665,3 +675,6 @@ Records
   on that row with the record 20 of 20. scan-sim took the ``rd_data[0]``
   pad for a second chain end and was fixed. The table against release 1.4
   is there.
+- `Run 67 <067-release-1.5-rebuild.rst>`_: release 1.5 from its release
+  commit b8e70eb. Every own check passes, and the routed database, the 20
+  recorded figures and the base-layer checksums equal run 66's.
