@@ -20,6 +20,10 @@ Verdicts:
   1,912 flip-flops), and ``top-layer-listing`` and ``base-checksums``.
 - The base-layer checksums of the finished GDS equal run 66's
   (``066-base-layers.txt``), 10 of 10 layers.
+- ``signoff run signoff/jinhua_corr.toml --release -j 8 --out
+  build/signoff/release`` on the same checkout: ``SIGNOFF FAIL``, 28 checks
+  passed, failed on the routing item alone. Its ``record`` item compared 20
+  of 20 figures with ``runs/signoff.csv``.
 
 The figures of run 66 (``066-release-1.5.rst``) therefore stand for release
 1.5.

@@ -62,7 +62,7 @@ outside the build and CI, and runs with `make signoff` at commit 133f9a1.
 
 | Release | Commit | Run record |
 |---|---|---|
-| 1.5 | 37082b3 | [runs 65 and 66](runs/066-release-1.5.rst) |
+| 1.5 | b8e70eb | [runs 65 to 67](runs/066-release-1.5.rst) |
 | 1.4 | 1439bf2 | [runs 63 and 64](runs/064-release-1.4.rst) |
 | 1.3 | 1b12813 | [runs 61 and 62](runs/062-release-1.3.rst) |
 | 1.2 | 22157ee | [runs 59 and 60](runs/059-release-1.2.rst) |
@@ -72,21 +72,21 @@ outside the build and CI, and runs with `make signoff` at commit 133f9a1.
 Each release is built from its commit with that commit's README commands.
 The current sign-off figures are in [runs/signoff.csv](runs/signoff.csv).
 
-From a clean checkout of 37082b3, `make signoff` (71 minutes) ends with
-`SIGNOFF OPEN`: 27 checks passed and the routing tool row is open. Every own
-check passed except scan-sim, which took the `rd_data[0]` pad that chain 1's
-last flip-flop also drives for a second chain end. Commit cf037b4 fixed the
-script, and on run 66's netlist it passes. The release run, which admits no
-open item, ends with `SIGNOFF FAIL` on the routing row alone (28 passed, the
-record of `runs/signoff.csv` 20 of 20). `make views` wrote 13 views.
-Commits after 37082b3 change documents, records and `scripts/scan_shift.py`
-only, and the flow reads none of them. [Run 66](runs/066-release-1.5.rst)
-gives the table against release 1.4, and [run 65](runs/065-release-1.5-first-layout.rst)
-the hold miss at an output register's scan input that the readout hold
-repair now covers.
+From a clean checkout of the release commit b8e70eb, `make signoff` (run 67,
+87 minutes) ends with `SIGNOFF OPEN`: 27 checks passed and the routing tool
+row is open. Every own check passes. The release run, which admits no open
+item, ends with `SIGNOFF FAIL` on the routing row alone (28 passed, the record of `runs/signoff.csv` 20 of 20, run 67). Run 67
+rebuilt the routed database of run 66 (a clean checkout of 37082b3) bit for
+bit, with the same 20 recorded figures and base-layer checksums, so the
+table gives run 66's figures. In run 66 scan-sim had taken the `rd_data[0]`
+pad, which chain 1's last flip-flop also drives, for a second chain end, and
+commit cf037b4 fixed the script. `make views` wrote 13 views.
+[Run 66](runs/066-release-1.5.rst) gives the table against release 1.4, and
+[run 65](runs/065-release-1.5-first-layout.rst) the hold miss at an output
+register's scan input that the readout hold repair now covers.
 
 Open, in [`signoff/pending`](signoff/pending): `jinhua_corr:routing:top_layer`,
-a `tool:` row, tried again in run 66 with the same result. The item counts
+a `tool:` row, tried again in runs 66 and 67 with the same result. The item counts
 the TopMetal2 of the 40 signal pads' own bond pad cells as signal wiring
 above Metal5, so it cannot pass on a padded chip. `make top-layer-listing`
 holds its listing to those 40 bond pads, and the floorplan check finds no
