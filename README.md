@@ -121,6 +121,6 @@ folders, and the [own checks](doc/checks.rst) describe each check.
 | `/usr/bin/python3 -m pytest tests` | the model's tests and the exhaustive test of the lane totals' prefix adder |
 
 `.ci/run` installs `python3-pytest` and `python3-numpy`, sets
-`PYTHON=/usr/bin/python3` and runs `make ci`. On a clean clone of b2aa733 with an empty HOME (`CI_FUNCTION_JOBS=6
-CI_FLOW_CORES=4`) it passed in 6 min 29 s and left the tracked floorplan
+`PYTHON=/usr/bin/python3` and runs `make ci`. On a clean clone of 8e070b3 with an empty HOME (`CI_FUNCTION_JOBS=6
+CI_FLOW_CORES=4`) it passed in 8 min 0 s and left the tracked floorplan
 files as committed.
