@@ -14,9 +14,13 @@ connect_spare_supplies
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring, rails and top straps, joined to the supply pads by pad_straps.tcl
+# core ring, rails and top straps, joined to the supply pads by pad_straps.tcl. the
+# ring's two 10 um sides run beside each other along the core, so they are 5 um apart:
+# the kit's space for TopMetal2 lines wider than 5 um over a run of more than 50 um
+# (TM2.bR). TopMetal1 takes the same space, so that the sides of both layers meet at
+# the corners.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 -core_offsets 4.5
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
