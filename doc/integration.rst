@@ -425,7 +425,7 @@ the die.
      - x = 1,439.52 to 1,999.20 um
 
 Between the notch and these sites no signal wire runs. The core supply ring
-(TopMetal1 and TopMetal2, 10 um wide) passes 4.5 to 26.5 um outside the
+(TopMetal1 and TopMetal2, 10 um wide) passes 4.5 to 29.5 um outside the
 notch's north and east edges, and the straps from the supply pads cross the
 margin between the core and the pads on TopMetal1 and TopMetal2.
 

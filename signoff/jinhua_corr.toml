@@ -17,6 +17,11 @@ gds = "$results/jinhua_corr.gds"
 figure = "power_mw"
 max = 76
 
+# the kit's recommended TopMetal2 space beside wide lines (TM2.bR), which the kit's
+# deck does not find on this chip (signoff/rules/topmetal2_wide_space.drc)
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]

@@ -64,8 +64,10 @@ proc ring_segment {net side} {
 # and the grid's own stripes of the same net: a strap edge 0.28 um beside a VSS
 # stripe that runs on past the ring left a notch under the TopMetal1 space of
 # 1.64 um (TM1.b, run 56). the ring itself and the straps drawn here do not block.
+# a strap is wider than 5 um, and beside the ring it can run for more than 50 um,
+# so on TopMetal2 it keeps the kit's 5 um space for such lines (TM2.bR)
 proc free_span {side layer net along_low along_high across_a across_b} {
-  set clearance [micron 2.0]
+  set clearance [micron [expr {[$layer getName] eq "TopMetal2" ? 5.0 : 2.0}]]
   set blocked {}
   lassign [side_rect $side $along_low $along_high $across_a $across_b] x1 y1 x2 y2
   foreach other [[ord::get_db_block] getNets] {
