@@ -181,6 +181,33 @@ The wiring check of ``check-floorplan`` stands in for the item, and
 ``top-layer-listing`` holds the item's listing to exactly those 40 bond pads
 at every whole run.
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's recommended rule TM2.bR asks for 5.0 um between TopMetal2 lines
+where one of them is wider than 5.0 um and the two run side by side for more
+than 50.0 um. The kit's KLayout deck measures it from TopMetal2 to the wide
+part of TopMetal2 itself. On the small cases below that finds a wide line
+beside a line of 5 um, but no pair of wide lines and no notch, and on this
+chip, whose supply ring sides and strap fingers are wide, it found no marker
+where two ring sides ran 2 um apart. Sign-off's DRC therefore cannot show a
+miss of the rule here.
+``signoff/rules/topmetal2_wide_space.drc`` stands in. Sign-off runs it with
+the kit's decks (``[decks] own`` in ``signoff/jinhua_corr.toml``), and each
+marker fails the item ``own/topmetal2_wide_space/TM2.bR``. The deck takes
+every TopMetal2 space and notch under 5.0 um over a run of more than
+50.0 um, and keeps the pairs that touch a line wider than 5.0 um.
+
+``tests/test_topmetal2_space.py`` runs the deck alone on the layout cases of
+``tests/cases/topmetal2_space.csv`` and expects each case's number of
+markers: one for wide lines 2 um and 4.99 um apart, for a run of 51 um, for
+a wide line beside a 5 um line, for a 3 um notch, and for a strap that ends
+under a ring; none for lines 5 um apart, a run of 50 um, two lines of 5 um,
+and fingers 5 um apart. With the kit's form of the measurement in the deck,
+the cases of 2 um, 4.99 um, 51 um, the notch and the strap gave no marker
+and the test failed; without the filter on wide lines, the two 5 um lines
+gave one and it failed.
+
 In CI
 -----
 

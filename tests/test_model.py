@@ -627,7 +627,8 @@ def test_snapshots_wait_for_the_first_bin(cross_lags):
 def test_cases_up_to_date(tmp_path):
     make_cases.write_cases(tmp_path)
     written = sorted(path.name for path in tmp_path.iterdir())
-    committed = sorted(path.name for path in CASES.iterdir() if path.name != "README.rst")
+    # the model writes the sustained workload case; the folder also holds cases of other tests
+    committed = sorted(path.name for path in CASES.glob("sustained_*"))
     assert written == committed
     for name in written:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name

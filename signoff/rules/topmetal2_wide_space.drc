@@ -3,7 +3,8 @@
 # them is wider than 5.0 um and they run side by side for more than 50.0 um.
 #
 # The kit's KLayout deck measures this rule from TopMetal2 to the wide part of
-# TopMetal2 itself. On a chip whose two 10 um supply ring sides ran 2 um apart over
+# TopMetal2 itself, which finds a wide line beside a narrow one but no pair of wide
+# lines and no notch: on a chip whose two 10 um supply ring sides ran 2 um apart over
 # more than 1,600 um it reported no marker, in deep and in flat mode. This deck
 # measures every TopMetal2 space and notch under 5.0 um over a run of more than
 # 50.0 um, and keeps the pairs that touch a line wider than 5.0 um.
