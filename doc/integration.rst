@@ -470,6 +470,13 @@ release run, which admits no open item, with ``SIGNOFF FAIL`` on that item.
      - A later change of the configuration word can still use the ring
        flip-flop and the two ``clk`` flip-flops of cfg1, three mux2 and two
        xor2 in these clusters, and cluster gap1 about 80 um south of cfg0.
+   * - The kit's DRC deck does not find the recommended TopMetal2 space
+       beside wide lines (TM2.bR) between two wide lines or in a notch
+     - no marker of the kit's deck on a layout whose two TopMetal2 ring
+       sides ran 2 um apart over more than 1,600 um
+     - The own deck ``signoff/rules/topmetal2_wide_space.drc``, which
+       sign-off runs with the kit's decks, stands in for the rule (Own
+       checks, section TopMetal2 space beside wide lines).
    * - The sign-off DRC treats the kit's pad cells as black boxes
      - 887 markers of the kit's recommended rule Pad.fR (Pad.fR_M2 to
        Pad.fR_TM2) in run 66, noted and not counted

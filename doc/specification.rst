@@ -787,7 +787,11 @@ the hub.
 
 Signals route on Metal1 to Metal5. The power grid has Metal1 rails,
 TopMetal1 and TopMetal2 straps, and Metal5 straps over the SRAMs tied to
-TopMetal1. The GDS includes the seal ring and fill.
+TopMetal1. A core ring of 10 um sides, 5 um apart on TopMetal1 and
+TopMetal2, 4.5 um outside the core, joins the grid to the straps from the
+supply pads. On TopMetal2 a line wider than 5 um keeps 5 um from any other
+line that runs beside it for more than 50 um (the kit's recommended rule
+TM2.bR). The GDS includes the seal ring and fill.
 
 Clocks
 ------
