@@ -277,3 +277,67 @@ foreach entry [concat $beyond $within] {
   utl::info FLW 52 "[$inst getName] strapped to the $side [$net getName] ring on [$layer getName]\
     in [llength $pieces] fingers"
 }
+
+# shapes of a strap's own net do not block it, so a strap can end short of another
+# strap or of the ring of its net: a finger of u_pad_vdd1 stopped 1.34 um from the
+# piece of u_pad_vdd0's strap over the west ring (TM2.b, run 69). every gap under the
+# layer's space between a strap and another shape of its net, facing across an
+# overlap, is filled.
+proc fill_gap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+  set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+  set over_x [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+  set over_y [expr {min($ay2, $by2) - max($ay1, $by1)}]
+  if {$gap_x > 0 && $over_y > 0} {
+    return [list $gap_x [list [expr {min($ax2, $bx2)}] [expr {max($ay1, $by1)}] \
+      [expr {max($ax1, $bx1)}] [expr {min($ay2, $by2)}]]]
+  }
+  if {$gap_y > 0 && $over_x > 0} {
+    return [list $gap_y [list [expr {max($ax1, $bx1)}] [expr {min($ay2, $by2)}] \
+      [expr {min($ax2, $bx2)}] [expr {max($ay1, $by1)}]]]
+  }
+  return {}
+}
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  set others {}
+  foreach swire [$net getSWires] {
+    set own [expr {[lsearch -exact $::pad_strap_swires [$swire getId]] >= 0}]
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ni [list $top1 $top2]} {
+        continue
+      }
+      set shape [list [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      if {$own} {
+        lappend straps $shape
+      } else {
+        lappend others $shape
+      }
+    }
+  }
+  set filled 0
+  set fill_wire {}
+  for {set index 0} {$index < [llength $straps]} {incr index} {
+    lassign [lindex $straps $index] layer rect
+    foreach other [concat [lrange $straps [expr {$index + 1}] end] $others] {
+      lassign $other other_layer other_rect
+      if {$other_layer ne $layer} {
+        continue
+      }
+      set gap [fill_gap $rect $other_rect]
+      if {$gap eq {} || [lindex $gap 0] >= [$layer getSpacing]} {
+        continue
+      }
+      if {$fill_wire eq {}} {
+        set fill_wire [odb::dbSWire_create $net ROUTED]
+      }
+      odb::dbSBox_create $fill_wire $layer {*}[lindex $gap 1] STRIPE
+      incr filled
+    }
+  }
+  utl::info FLW 55 "$name: $filled gaps under the space between straps and shapes of the net filled"
+}
