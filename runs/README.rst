@@ -543,6 +543,36 @@ decided something is in this folder, named by its run number.
      - 0 markers
      - 2.28
      - 0.520
+   * - 68
+     - clean checkout of 53329c6, release 1.5's layout
+     - finished GDS, sign-off DRC
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2 markers of the own TM2.bR deck
+     - 2.28
+     - 0.520
+   * - 69
+     - clean checkout of 0e8bb01, ring sides 5 um apart
+     - sign-off, stopped in DRC
+     - +0.215 at sign-off
+     - 0
+     - +0.099 at sign-off
+     - 0
+     - 1 marker (TM2.b)
+     - 2.28
+     - 0.520
+   * - 70
+     - clean checkout of 46ae592, release 1.6
+     - sign-off, DRC not finished
+     - +0.215 at sign-off
+     - 0
+     - +0.099 at sign-off
+     - 0
+     - 0 markers counted so far
+     - 2.28
+     - 0.520
 
 Records
 -------
@@ -678,3 +708,13 @@ Records
 - `Run 67 <067-release-1.5-rebuild.rst>`_: release 1.5 from its release
   commit b8e70eb. Every own check passes, and the routed database, the 20
   recorded figures and the base-layer checksums equal run 66's.
+- `Run 68 <068-topmetal2-space.rst>`_: release 1.5's layout rebuilt from
+  53329c6 (the same routed database as runs 66 and 67). The kit's deck finds
+  no TM2.bR marker on it; the own deck finds the two ring sides 2 um apart,
+  and sign-off's DRC fails on them once the own deck is in ``[decks] own``.
+- `Run 69 <069-topmetal2-space-first-layout.rst>`_: the ring sides 5 um
+  apart (0e8bb01). No TM2.bR marker, but one TM2.b notch of 1.34 um between
+  two VDD straps, which commit 46ae592 fills.
+- `Run 70 <070-release-1.6.rst>`_: release 1.6, commit 46ae592. The own
+  checks pass; sign-off had passed 24 checks, with the routing tool row
+  open, when the release was written down, and its DRC had counted no marker.
