@@ -129,7 +129,7 @@ folders, and the [own checks](doc/checks.rst) describe each check.
 | `/usr/bin/python3 -m pytest tests` | the model's tests, the exhaustive test of the lane totals' prefix adder and the test of the own TM2.bR deck |
 
 `.ci/run` installs `python3-pytest` and `python3-numpy`, sets
-`PYTHON=/usr/bin/python3` and runs `make ci`. On a clean clone of 9601b49
-with an empty HOME (`CI_FUNCTION_JOBS=4 CI_FLOW_CORES=3`), beside a flow
-run, it passed in 17 min 30 s and left the tracked files as committed;
-later commits change the flow's strap step, documents and run records.
+`PYTHON=/usr/bin/python3` and runs `make ci`. On a clean clone of 46ae592
+with an empty HOME (`CI_FUNCTION_JOBS=4 CI_FLOW_CORES=3`), beside the
+sign-off run of run 70, it passed in 18 min 3 s; later commits change
+documents and run records alone.
